@@ -18,6 +18,7 @@ cases:
 
 # Model checking of the tile scoreboard, outside CI
 model:
+	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	bash model/murphi/run.sh
 
 -include flow/flow.mk

@@ -200,7 +200,11 @@ write-pending bit for each row, and the clear value that it was allocated
 with.
 
 When the first group of a pass reaches the head of the depth input, its tile
-address is compared with the 16 held tiles in one cycle.
+address is compared with the 16 held tiles in one cycle. Only a first group
+can wait at the head, so a first group reaches it in the cycle after its
+transfer at the depth port. The hit or allocation below takes effect in that
+cycle even when the pass must then wait for room in the survival-mask queue,
+so a waiting pass already holds its slot.
 
 - A hit adds one to that slot's pending-pass count.
 - A miss allocates the lowest-numbered free slot with a count of one, sets
@@ -214,6 +218,9 @@ A done is compared with the held tiles in the cycle after it is sampled.
 
 - A done for a held tile subtracts one from its count.
 - A done for a tile that holds no slot is dropped and sets ERROR.DONE_ERROR.
+- A stray done (one that the blend unit owes for no pass) counts against a
+  pass of its tile that was accepted before it was matched, so it can release
+  that pass's slot early. The blend unit must not send one.
 
 The count is updated once per cycle with both changes, and the slot is
 released when the result is zero. A slot released in a cycle can be allocated
@@ -227,7 +234,11 @@ cleared when the row is read.
 
 A value slot or a fragment-mask word is therefore never read in the cycle in
 which it is written, and the block does not depend on what the macro returns
-in that case. The same holds for the survival-mask queue.
+in that case. The same holds for the survival-mask queue, whose output is
+captured at the edge after every read, stopped or not, and held in a register
+while the pipeline is stopped. It is never re-read, because two rows share a
+word and the depth side may be writing the other row while the pipeline is
+stopped. A queue entry is freed when its row-7 mask has been captured.
 
 Where requests meet
 -------------------
@@ -241,7 +252,8 @@ Where requests meet
      - the second hits the same slot and merges into the first pass's result,
        row by row, whatever the shader's lag
    * - a done and the first group of a new pass of the same tile, the done
-       sampled in the same cycle as the group is accepted or later
+       sampled in the same cycle as the group's transfer at the depth port or
+       later, even while the pass waits for queue room
      - the slot stays held and the pass merges into the stored color
    * - the same done sampled one cycle or more before the group is accepted,
        with no other pass pending
