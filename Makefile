@@ -22,3 +22,4 @@ model:
 	bash model/murphi/run.sh
 
 -include flow/flow.mk
+-include scripts/checks.mk

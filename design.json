@@ -58,13 +58,15 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=stalls +seed=1",
+      "+test=stalls",
       "+test=hazards",
       "+test=scoreboard",
       "+test=core_reset",
       "+test=config",
-      "+test=reset_sweep +seed=3",
-      "+test=random +seed=7"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

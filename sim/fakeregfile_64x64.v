@@ -41,11 +41,12 @@ module fakeregfile_64x64 (
 
     // A read of the word that is written at the same edge returns the
     // inverted old word, so that a design relying on either order fails.
-    // The read pins took their present value just after the edge where they were last seen to change
     always @(posedge rclk) begin
+        // read pins took their value just after the last edge where they changed
         if ({ren_in, raddr_in} != {last_enable, last_address})
             presented_ns = edge_ns;
         edge_ns = $realtime;
+
         if (ren_in) begin
             collision = write_ns == $realtime && write_address == raddr_in;
             if (collision)

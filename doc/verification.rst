@@ -1,0 +1,348 @@
+Cottonwood-FMS verification
+===========================
+
+The testbench drives ``cottonwood_fms`` at its ports only. A transaction-level
+model, written from the interface specification, predicts every merged group
+and every APB response, and the bench compares them as they leave the block.
+The macro simulation models report each access they see, so that the bench
+can also follow the tile store's word addresses and measure the read loop at
+every bank. Nothing in the bench names a signal inside the design.
+
+Every run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the errors
+before it. ``signoff`` builds the bench with Verilator and runs it once for
+each entry of the bench's plusargs, with ``+period_ns=1`` added last.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/cottonwood_fms_tb.sv``
+     - bench top: clocks, resets, drivers, the model, the checks and the runs
+   * - ``tb/fms_macro_events.sv``
+     - package ``fms_macro_events``, the queue of macro accesses and the
+       read-data window switch
+   * - ``sim/fakeregfile_128x64.v``, ``sim/fakeregfile_64x64.v``
+     - macro simulation models with the LEF's pins, which report to the
+       package
+   * - ``model/fms_model.py``
+     - Python reference model: pixel merge, bank map, slots, tile store
+   * - ``model/gen_cases.py``
+     - writes ``tests/cases/merge_vectors.hex`` and checks it
+   * - ``tests/cases/merge_vectors.hex``
+     - 512 pixel merge vectors, read by the ``latency`` run
+
+How the bench predicts
+----------------------
+
+The model is fed by what the ports show, not by what the bench meant to
+send. At each rising edge of ``clk`` it takes, in this order, the merged
+group that the blend unit takes, the depth and shaded groups transferred at
+that edge, and the done sampled at it. The depth group's row is its count
+since the last core reset modulo 8, and the n-th shaded group belongs to
+the n-th depth group.
+
+The first group of a pass is matched against the tiles the model holds. A
+hit adds one to the tile's count. A miss creates a new tile instance with
+fresh rows and gives it the lowest free slot, or marks it waiting when all
+16 are held. A done then subtracts one, and a count of zero releases the
+slot. Because the acceptance comes before the done of the same edge, a done
+sampled with or after a first group keeps the tile held, and one sampled a
+cycle earlier releases it, as the specification's table "Where requests
+meet" requires at the ports.
+
+The stored color is kept per tile instance and row, not per slot. When the
+blend unit takes a group, the model merges the group's shaded pixels into
+the stored row (or into the clear value for a fresh row), compares the
+result with ``blend_values`` and ``blend_fmask`` and keeps it as the new
+stored row. Merges therefore happen in the order of the depth groups, as
+the block must deliver them.
+
+The core copy of CLEAR_VALUE changes some cycles after an APB write or a
+presetn, so the model keeps every value the copy may have held. A tile
+records the oldest value it may use when its first group is accepted. Its
+first fresh row that depends on the clear value picks the value that
+matches, and later tiles may not use an older one. The window closes when
+STATUS.CONFIG_BUSY reads 0 in an access that started after the change, or
+when a core reset ends, after which the core reloads the APB value.
+
+Macro accesses
+~~~~~~~~~~~~~~
+
+Each macro model registers itself with its ``%m`` path, which tells the
+bench its role: value bank ``b`` low and high (``g_bank[b].u_ram_lo`` and
+``u_ram_hi``), the fragment mask (``u_fmask_ram``) and the survival queue
+(``u_survival_ram``). A read that samples the same address as the previous
+edge is a re-read and is not matched.
+
+For the value banks and the fragment mask, the bench checks that every new
+read is of word ``8*slot + y`` of the next joined group, in order. A fresh
+row may be skipped, because the block need not read it. Every write must be
+to the word of the next merged group, in order. The first access of a tile
+instance tells the bench its slot, which must be the lowest free slot
+unless a release came within four cycles of the allocation or the tile had
+to wait for a slot. A read of a word in the edge that writes it is an
+error, and the model returns the inverted old word, so that a design that
+used the result would also fail the data check. Accesses from a core reset
+until six cycles after it are not judged.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - check
+     - when
+   * - ``blend_values``, ``blend_fmask``
+     - equal to the model's merged group; also to the case file in the
+       ``latency`` run
+     - every transfer
+   * - ``blend_values``, ``blend_fmask``, ``blend_valid``
+     - unchanged while valid and not ready
+     - every cycle after such a cycle
+   * - ``blend_valid``
+     - low when no joined group is outstanding; low in core reset
+     - every cycle
+   * - ``depth_ready``, ``shade_ready``, ``blend_valid``
+     - low in core reset, and 0.1 clock after ``rst_n`` falls
+     - every cycle of ``rst_n`` low
+   * - ``depth_ready``, ``shade_ready``
+     - not high within three clocks of the core reset's release, since the
+       core must first load its configuration
+     - after every core reset
+   * - ``apb_pready``
+     - low in APB reset and 0.1 ns after ``presetn`` falls; high in the
+       first access cycle unless a presetn edge came within six pclk cycles
+     - every pclk edge, every access
+   * - ``apb_pslverr``
+     - set for an address with no register, and for ERROR and OCCUPANCY in
+       a core reset that began at least four pclk cycles earlier; clear for
+       every other access while the core runs
+     - every access
+   * - ``apb_prdata``
+     - CLEAR_VALUE as last written; STATUS reserved bits 0, CORE_READY set
+       while the core runs and clear in a long core reset, CONFIG_BUSY set
+       in the access right after a CLEAR_VALUE write and clear once it has
+       read clear with no CLEAR_VALUE or ERROR write and no reset since;
+       ERROR and OCCUPANCY equal to the model once 250 ns have passed since
+       a change
+     - every read
+   * - macro ports
+     - word addresses, order, slot choice and same-edge collisions, as
+       above
+     - every access
+
+The status registers follow the core within about 10 pclk cycles, so a read
+within 250 ns of a change accepts any value the model held in that time.
+After a presetn alone, the APB copies of ERROR and OCCUPANCY may hold their
+reset values until the core reports a change, and the bench accepts that.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - what it covers
+     - simulated
+     - wall time
+   * - ``+test=workload``
+     - 420 passes of non-conflicting tiles (a tile returns no sooner than
+       four passes later), every neighbour always ready, random colors and
+       coverage; throughput figure and the activity for power
+     - 3.5 us
+     - 0.07 s
+   * - ``+test=latency``
+     - the 512 vectors of the case file, two fresh tiles (clear value 0 and
+       0x3F800000) and six tiles whose stored states are built by four
+       passes first; read loop at every lane and bank pair, with the
+       one-cycle read-data window on
+     - 0.9 us
+     - 0.01 s
+   * - ``+test=stalls``
+     - blend_ready low for 1, 2 and 5 cycles at every row position of a
+       pass (R1); random drops with repeated tiles; a receiver that raises
+       ready only after valid; the survival-queue re-read against a mask
+       write (depth every 2 to 4 cycles, shader lag 0 to 3, ready one cycle
+       in each period at every phase); a long stop with repeated tiles and
+       16 passes queued, which must all be taken, and no more than four
+       groups beyond them
+     - 7 us
+     - 0.05 s
+   * - ``+test=hazards``
+     - two passes of one tile with the shader lag swept from 0 to 40 cycles
+       (R2), each in another slot; random lag and gaps on two tiles; a
+       shader pause of 1 to 12 cycles before each row of a pass with the
+       tile's next pass right behind, and of 4 and 8 cycles in every slot;
+       random shader pauses of up to 20 cycles; 12 back-to-back passes of
+       one tile
+     - 4 us
+     - 0.05 s
+   * - ``+test=scoreboard``
+     - a done while the next pass waits for shade data, then a new tile
+       (R3); a tile's last done from four cycles before to four cycles
+       after its next first group; a done while that first group waits
+       behind a full pass queue, at 0, 1, 2 and 8 cycles after and one
+       before; a done in the cycle of a tag hit; 17 tiles without dones;
+       31 passes pending in each of the 16 slots in turn; done errors and
+       their clearing; random traffic with late dones
+     - 18 us
+     - 0.15 s
+   * - ``+test=core_reset``
+     - rst_n alone at each row of a pass with new passes presented through
+       the reset (R4), a done sampled in reset; rst_n with blend_ready low
+       and the pipeline full; a 4 ns rst_n between two pclk edges; minimum
+       rst_n at random points; a long rst_n with APB accesses to the core
+       registers
+     - 3 us
+     - 0.03 s
+   * - ``+test=config``
+     - CLEAR_VALUE, then each reset alone and both together, read back and
+       a new tile (R5); CLEAR_VALUE written while fresh passes are issued;
+       presetn alone in traffic; unmapped addresses, writes to read-only
+       registers, back-to-back accesses; presetn in the middle of an
+       access; an access in the first cycle after each reset
+     - 3 us
+     - 0.03 s
+   * - ``+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5``
+     - from a random start state: a CLEAR_VALUE write, then rst_n, presetn
+       or both at minimum length (4 clk, 3 pclk), started every 2, 3 or 4
+       clock cycles over the 60 cycles of the transfer; then resets in every
+       third cycle of a status transfer (a done error and a release)
+     - 28 us
+     - 0.25 s
+   * - ``+test=random +seed=1``
+     - 240 passes on 24 tiles, random gaps, blend drops, done delays and
+       background APB traffic
+     - 4 us
+     - 0.06 s
+   * - ``+test=random +seed=2``
+     - as seed 1 with heavier gaps and a receiver that waits for valid
+     - 5 us
+     - 0.05 s
+   * - ``+test=random +seed=3``
+     - as seed 1 on four tiles, with a random shader lag
+     - 4 us
+     - 0.07 s
+
+A directed case that needs a given slot first fills all 16 slots with
+filler tiles whose dones are held back, then sends the done of the filler
+in that slot, so that the next new tile takes it. The write-pending bit of a
+row only matters when the rows before it in the next pass are not held
+themselves, which is why the hazard cases pause the shader inside a pass.
+
+Every run has a watchdog at 2 ms of simulated time, fails when a merged
+group is outstanding for 4,000 cycles while the blend unit is ready, and
+fails when a wait for the block to drain exceeds its limit. Resets start
+before the first clock edge, so no check runs on the random start state.
+The wall times are for the RTL on one core; all runs together take under
+one second.
+
+Figures
+-------
+
+Throughput
+~~~~~~~~~~
+
+The ``workload`` run records the cycle of every merged group the blend unit
+takes. Leaving out the first and last 64 groups, it divides the groups in
+between by the cycles they span, which is pixels per cycle over the eight
+lanes, and prints ``FIGURE throughput_pixels_per_lane_cycle``. It also
+prints ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, the
+window in which the pipeline is full, for the power analysis.
+
+Read loop
+~~~~~~~~~
+
+The specification counts the loop from the lane request register to the
+lane capture, both included. The bench sees the macros' pins, and the
+macro models report, for every read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - observed as
+     - stage
+   * - address presented (edge A)
+     - the last clock edge after which ``ren_in`` or ``raddr_in`` changed
+       before the read
+     - register driving the read pins, the wire stage out
+   * - read sampled (edge E)
+     - the clock edge at which ``ren_in`` is high, with the address
+     - SRAM read
+   * - read data used (edge E+1)
+     - in runs other than ``workload``, the model inverts the read data
+       one clock after the read unless the macro reads again; merged groups
+       can only be right if the data is captured at E+1
+     - bank read register
+
+The lane request register (edge A-1), the wire stage back (E+2) and the
+lane capture (E+3) cannot be seen from outside and are inferred from the
+plan's loop: the register that feeds the wire stage out, and the two
+registers between the bank read register and the lane. The loop for one
+read is therefore (E+3) - (A-1) + 1 = E - A + 5 cycles, with E - A
+observed. The bench maps each read of value bank ``b`` in row ``y`` to
+lane ``4*(b/4) + (b - y) mod 4``, keeps the minimum and maximum for each of
+the 32 lane and bank pairs, fails if a pair has no read, and prints
+``FIGURE read_latency_max_cycles`` and ``FIGURE read_latency_min_cycles``
+over all of them. On the RTL every pair gives 6 cycles.
+
+Reference model and case file
+-----------------------------
+
+``model/fms_model.py`` follows the sections "Pixel merge" and "Tile slots"
+of the interface specification: the merge with coverage AND survival and
+first-equal compaction, the bank map and the word of a row, the slots with
+lowest-free allocation, the count ceiling of 31, release at zero after the
+cycle's increment and decrement, fresh rows from the slot's clear value and
+done errors.
+
+``python3 model/gen_cases.py`` writes ``tests/cases/merge_vectors.hex``.
+Each line holds a kind, a stored state, a color, a coverage and a survival
+mask, and the merged state. Two tiles are fresh, with clear values 0 and
+0x3F800000, and six hold states of one to four values with every index
+pattern, against colors equal to each stored value, to zero and new, and
+coverage and survival of none, all and partial. The file begins with the
+specification's example. The bench builds each stored state with up to
+four passes (one for each value, covering the samples that hold it) and
+checks the fifth against the file as well as against its own model.
+
+``python3 model/gen_cases.py --check`` checks the model against the
+specification's examples and regenerates the file in memory; it fails if
+the committed file differs. It was seen to fail on a file with one edited
+line.
+
+Running
+-------
+
+.. code-block:: sh
+
+   signoff run signoff/cottonwood_fms.toml --only design,bench
+   python3 model/gen_cases.py --check
+
+Open points
+-----------
+
+- The read loop's first stage and last two stages are inferred, as above.
+  A design with an extra register between the bank read register and the
+  lane would still measure 6.
+- Slot numbers are checked only where the specification fixes them. Within
+  four cycles of a release, and for a tile that waited for a slot, the
+  bench accepts any slot that is free.
+- In random traffic the bench holds back a done that would release a tile
+  while a later first group of that tile may still wait in the depth input
+  buffer. The directed cases in ``scoreboard`` test that race on purpose.
+- Write data at the macros is not compared, since the split of a pixel's
+  128 bits over the two macros of a bank is the design's choice. Wrong
+  write data shows in the next merge of that row.
+- ``blend_values`` and ``blend_fmask`` are not judged while ``blend_valid``
+  is low, where the specification leaves them free.
+- Scan ports are held at 0. Scan shift is checked by the project's own
+  scan script, not by this bench.

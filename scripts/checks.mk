@@ -1,0 +1,68 @@
+# Cottonwood-FMS, the project's own checks beside signoff
+
+CHECKS_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+CHECKS_WORK := $(CHECKS_PROJECT)/build/checks
+CHECKS_RESULTS := $(CHECKS_PROJECT)/build/orfs/results/asap7/cottonwood_fms/base
+CHECKS_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
+CHECKS_RTL := $(shell sed -e 's/\#.*//' -e 's://.*::' $(CHECKS_PROJECT)/rtl/files.f)
+CHECKS_BAD := $(CHECKS_WORK)/bad
+
+# The latest placed or later database, unless one is given
+CHECKS_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb)))
+
+# The figures run through the flow's Makefile, which gives the Liberty lists
+CHECKS_ORFS = $(MAKE) --no-print-directory -f $(CHECKS_FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CHECKS_PROJECT)/flow/config.mk WORK_HOME=$(CHECKS_WORK)/orfs \
+	FILE_LIST=$(CHECKS_PROJECT)/rtl/files.f NUM_CORES=2 \
+	RUN_SCRIPT=$(CHECKS_PROJECT)/scripts/implementation_figures.tcl
+
+.PHONY: four-state scan-flush figures checks-bad
+
+four-state:
+	$(CHECKS_PROJECT)/scripts/four_state_reset.sh
+
+scan-flush:
+	$(CHECKS_PROJECT)/scripts/scan_flush.sh $(CHECKS_DB)
+
+figures:
+	$(CHECKS_ORFS) FIGURES_DB=$(CHECKS_DB) RUN_LOG_NAME_STEM=figures run
+
+# Each check on its deliberate bad input must fail, and for the planted reason
+checks-bad:
+	rm -rf $(CHECKS_BAD)
+	mkdir -p $(CHECKS_BAD)/rtl
+
+	# Four-state: RTL without the packer's valid reset
+	cp $(addprefix $(CHECKS_PROJECT)/,$(CHECKS_RTL)) $(CHECKS_BAD)/rtl/
+	sed -i -f $(CHECKS_PROJECT)/tests/cases/four_state_packer_no_reset.sed $(CHECKS_BAD)/rtl/fms_packer.sv
+	! cmp -s $(CHECKS_PROJECT)/rtl/fms_packer.sv $(CHECKS_BAD)/rtl/fms_packer.sv
+	! CHECKS_WORK=$(CHECKS_BAD)/rtl_run $(CHECKS_PROJECT)/scripts/four_state_reset.sh rtl \
+		$(addprefix $(CHECKS_BAD)/,$(CHECKS_RTL)) > $(CHECKS_BAD)/four_state_rtl.log
+	grep -m1 "FAIL: blend_valid is x" $(CHECKS_BAD)/four_state_rtl.log
+
+	# Four-state: netlist with the blend valid flop holding its value
+	sed -f $(CHECKS_PROJECT)/tests/cases/four_state_netlist_hold_valid.sed \
+		$(CHECKS_RESULTS)/1_2_yosys.v > $(CHECKS_BAD)/hold_valid.v
+	grep -q hold_blend_valid_inverter $(CHECKS_BAD)/hold_valid.v
+	! CHECKS_WORK=$(CHECKS_BAD)/netlist_run $(CHECKS_PROJECT)/scripts/four_state_reset.sh netlist \
+		$(CHECKS_BAD)/hold_valid.v > $(CHECKS_BAD)/four_state_netlist.log
+	grep -m1 "FAIL: blend_valid is x" $(CHECKS_BAD)/four_state_netlist.log
+
+	# Scan flush: chain 3 cut, scan enable of one flop in chain 5 tied low
+	SCAN_DB=$(CHECKS_DB) SCAN_CHAINS=$(dir $(CHECKS_DB))scan_chains.txt BAD_DIR=$(CHECKS_BAD) \
+		openroad -no_init -no_splash -threads 2 -exit $(CHECKS_PROJECT)/tests/cases/scan_flush_bad.tcl
+	! CHECKS_WORK=$(CHECKS_BAD)/cut $(CHECKS_PROJECT)/scripts/scan_flush.sh $(CHECKS_BAD)/scan_cut.odb \
+		$(dir $(CHECKS_DB))scan_chains.txt > $(CHECKS_BAD)/scan_cut.log
+	grep -m1 "FAIL: chain 3 after 9 flops" $(CHECKS_BAD)/scan_cut.log
+	! CHECKS_WORK=$(CHECKS_BAD)/low $(CHECKS_PROJECT)/scripts/scan_flush.sh $(CHECKS_BAD)/scan_enable_low.odb \
+		$(dir $(CHECKS_DB))scan_chains.txt > $(CHECKS_BAD)/scan_enable_low.log
+	grep -m1 "FAIL: chain 5 bit" $(CHECKS_BAD)/scan_enable_low.log
+
+	# Figures: a third of the cells SLVT
+	FIGURES_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_BAD)/figures_bad.odb \
+		openroad -no_init -no_splash -threads 2 -exit $(CHECKS_PROJECT)/tests/cases/figures_bad.tcl
+	! $(CHECKS_ORFS) FIGURES_DB=$(CHECKS_BAD)/figures_bad.odb RUN_LOG_NAME_STEM=figures_bad run \
+		> $(CHECKS_BAD)/figures_bad.log 2>&1
+	grep -m1 "FAIL: SLVT share" $(CHECKS_BAD)/figures_bad.log
+
+	@echo "checks-bad: every check failed on its bad input"
