@@ -157,14 +157,13 @@ Runs
        four passes later), every neighbour always ready, random colors and
        coverage; throughput figure and the activity for power
      - 3.5 us
-     - 0.07 s
+     - 0.08 s
    * - ``+test=latency``
      - the 512 vectors of the case file, two fresh tiles (clear value 0 and
        0x3F800000) and six tiles whose stored states are built by four
-       passes first; read loop at every lane and bank pair, with the
-       one-cycle read-data window on
+       passes first; read loop at every lane and bank pair
      - 0.9 us
-     - 0.01 s
+     - 0.02 s
    * - ``+test=stalls``
      - blend_ready low for 1, 2 and 5 cycles at every row position of a
        pass (R1); random drops with repeated tiles; a receiver that raises
@@ -174,7 +173,7 @@ Runs
        16 passes queued, which must all be taken, and no more than four
        groups beyond them
      - 7 us
-     - 0.05 s
+     - 0.11 s
    * - ``+test=hazards``
      - two passes of one tile with the shader lag swept from 0 to 40 cycles
        (R2), each in another slot; random lag and gaps on two tiles; a
@@ -182,8 +181,8 @@ Runs
        tile's next pass right behind, and of 4 and 8 cycles in every slot;
        random shader pauses of up to 20 cycles; 12 back-to-back passes of
        one tile
-     - 4 us
-     - 0.05 s
+     - 20 us
+     - 0.34 s
    * - ``+test=scoreboard``
      - a done while the next pass waits for shade data, then a new tile
        (R3); a tile's last done from four cycles before to four cycles
@@ -193,7 +192,7 @@ Runs
        31 passes pending in each of the 16 slots in turn; done errors and
        their clearing; random traffic with late dones
      - 18 us
-     - 0.15 s
+     - 0.30 s
    * - ``+test=core_reset``
      - rst_n alone at each row of a pass with new passes presented through
        the reset (R4), a done sampled in reset; rst_n with blend_ready low
@@ -201,7 +200,7 @@ Runs
        rst_n at random points; a long rst_n with APB accesses to the core
        registers
      - 3 us
-     - 0.03 s
+     - 0.05 s
    * - ``+test=config``
      - CLEAR_VALUE, then each reset alone and both together, read back and
        a new tile (R5); CLEAR_VALUE written while fresh passes are issued;
@@ -209,27 +208,27 @@ Runs
        registers, back-to-back accesses; presetn in the middle of an
        access; an access in the first cycle after each reset
      - 3 us
-     - 0.03 s
+     - 0.06 s
    * - ``+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5``
      - from a random start state: a CLEAR_VALUE write, then rst_n, presetn
        or both at minimum length (4 clk, 3 pclk), started every 2, 3 or 4
        clock cycles over the 60 cycles of the transfer; then resets in every
        third cycle of a status transfer (a done error and a release)
-     - 28 us
-     - 0.25 s
+     - 29 us
+     - 0.44 s
    * - ``+test=random +seed=1``
      - 240 passes on 24 tiles, random gaps, blend drops, done delays and
        background APB traffic
      - 4 us
-     - 0.06 s
+     - 0.07 s
    * - ``+test=random +seed=2``
      - as seed 1 with heavier gaps and a receiver that waits for valid
-     - 5 us
-     - 0.05 s
+     - 4 us
+     - 0.09 s
    * - ``+test=random +seed=3``
      - as seed 1 on four tiles, with a random shader lag
      - 4 us
-     - 0.07 s
+     - 0.08 s
 
 A directed case that needs a given slot first fills all 16 slots with
 filler tiles whose dones are held back, then sends the done of the filler
@@ -241,8 +240,9 @@ Every run has a watchdog at 2 ms of simulated time, fails when a merged
 group is outstanding for 4,000 cycles while the blend unit is ready, and
 fails when a wait for the block to drain exceeds its limit. Resets start
 before the first clock edge, so no check runs on the random start state.
-The wall times are for the RTL on one core; all runs together take under
-one second.
+The times are processor seconds for the RTL, about 1.7 s for all runs
+together. On the synthesized netlist every run also passes, from three
+random starts and from all ones, in about 2 s a start.
 
 Figures
 -------
@@ -278,9 +278,9 @@ macro models report, for every read:
      - the clock edge at which ``ren_in`` is high, with the address
      - SRAM read
    * - read data used (edge E+1)
-     - in runs other than ``workload``, the model inverts the read data
-       one clock after the read unless the macro reads again; merged groups
-       can only be right if the data is captured at E+1
+     - in every run but ``workload``, the model inverts the read data one
+       clock after the read unless the macro reads again; merged groups can
+       only be right if the data is captured at E+1
      - bank read register
 
 The lane request register (edge A-1), the wire stage back (E+2) and the
@@ -326,6 +326,40 @@ Running
 
    signoff run signoff/cottonwood_fms.toml --only design,bench
    python3 model/gen_cases.py --check
+
+Checks seen to fail
+-------------------
+
+The bench was run against variants of the block with one fault each, from
+``signoff run signoff/cottonwood_fms.toml --only mutants`` with four draws of
+mutants. A mutant counts as caught when a run fails or hangs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+   * - default
+     - 27
+     - 19
+   * - ``--seed 2``
+     - 30
+     - 16
+   * - ``--seed 3``
+     - 26
+     - 19
+   * - ``--seed 4``
+     - 30
+     - 18
+
+Most survivors change only when a status copy is loaded, how a
+synchronizer flop is reset, or ``blend_values`` while ``blend_valid`` is
+low, which the specification leaves free. The rest are in the write-pending
+bits of a single row, where the read of the next pass's row is already held
+back by the rows before it. The read-data window was also seen to fail on a
+variant that drops the read enable while the pipeline is stopped and relies
+on the macro holding its output.
 
 Open points
 -----------

@@ -1513,7 +1513,6 @@ module cottonwood_fms_tb;
         real throughput;
         real start_ns;
         real end_ns;
-        fms_macro_events::poison_reads = 0;
         blend_mode = BLEND_ALWAYS;
         done_delay_max = 3;
         for (int pass = 0; pass < passes; pass++) begin
@@ -1599,7 +1598,6 @@ module cottonwood_fms_tb;
                 fail($sformatf("tests/cases/merge_vectors.hex: vector %0d not read", number));
                 break;
             end
-        fms_macro_events::poison_reads = 1;
         blend_mode = BLEND_ALWAYS;
         for (int block = 0; block < VECTORS / 64; block++) begin
             tile = 12'h200 + 12'(block * 3);
@@ -2351,6 +2349,8 @@ module cottonwood_fms_tb;
             end
         join_none
 
+        // The read-data window is on in every run but the one that gives the activity for power
+        fms_macro_events::poison_reads = test_name != "workload";
         start_up();
         case (test_name)
             "workload":    run_workload();
