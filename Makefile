@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/cottonwood_fms.toml
 PYTHON ?= python3
 
-.PHONY: all bench mutants cases model early ci signoff views clean
+.PHONY: all bench mutants cases model ci-test ci-flow ci-early
 
 all: bench
 
@@ -12,6 +12,19 @@ bench:
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+
+# CI, in three parts that .ci/run starts
+PLACED_GP := build/orfs/results/asap7/cottonwood_fms/base/3_3_place_gp.odb
+
+ci-test: cases
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci_test
+
+ci-flow:
+	$(MAKE) ci-place
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_GP) -j 6 --out build/signoff/ci_early
+	$(MAKE) check-floorplan-bad FLOW_ODB=3_3_place_gp.odb
 
 cases:
 	$(PYTHON) model/gen_cases.py --check

@@ -1,0 +1,93 @@
+# Cottonwood-FMS implementation targets, from synthesis through placement
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_PROJECT := $(abspath $(FLOW_DIR)/..)
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_FILE_LIST ?= $(FLOW_PROJECT)/rtl/files.f
+FLOW_THREADS := 8
+
+FLOW_WORK ?= $(FLOW_PROJECT)/build/orfs
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cottonwood_fms/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/cottonwood_fms/base
+FLOW_SDC := $(FLOW_DIR)/sdc/cottonwood_fms.sdc $(FLOW_DIR)/sdc/func.sdc $(FLOW_DIR)/sdc/shift.sdc
+
+# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
+# DFFHQx4 has no scan twin, and SLVT is kept out of synthesis for repair.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) SDF* *_ASAP7_75t_SL
+
+FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+	FILE_LIST=$(FLOW_FILE_LIST) NUM_CORES=$(FLOW_THREADS) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# Runs one of our scripts in the flow's environment on a database
+flow_run = $(FLOW_ORFS) CHECK_ODB=$(2) RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(3)_$(basename $(2)) run
+
+# The gate reads each SDC in a session of its own
+define flow_gate
+	for sdc in $(FLOW_SDC); do \
+		$(FLOW_ORFS) CHECK_ODB=$(1) CHECK_SDC=$$sdc RUN_SCRIPT=$(FLOW_DIR)/scripts/ci_gate.tcl \
+			RUN_LOG_NAME_STEM=gate_$$(basename $$sdc .sdc)_$(basename $(1)) run || exit 1; \
+	done
+endef
+
+# ORFS does not track our hooks, so a change to any flow file restarts the run
+FLOW_SOURCES := $(wildcard $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts/* $(FLOW_DIR)/sdc/*)
+
+$(FLOW_WORK)/flow.stamp: $(FLOW_SOURCES)
+	rm -rf $(FLOW_RESULTS) $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(FLOW_WORK)/logs
+	mkdir -p $(FLOW_WORK)
+	touch $@
+
+.PHONY: flow-synth ci-place flow-place flow-gate check-floorplan check-floorplan-bad \
+	flow-report flow-groute flow-picture flow-clean
+
+flow-synth: $(FLOW_WORK)/flow.stamp
+	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)" synth
+
+# CI: synthesis to global placement, then the gate and the floorplan check
+ci-place: flow-synth
+	$(FLOW_ORFS) 3_3_place_gp
+	$(call flow_gate,3_3_place_gp.odb)
+	$(call flow_run,$(FLOW_PROJECT)/scripts/check_floorplan.tcl,3_3_place_gp.odb,check_floorplan)
+
+# Through detailed placement, with the same checks and the timing report
+flow-place: flow-synth
+	$(FLOW_ORFS) place
+	$(call flow_gate,3_place.odb)
+	$(call flow_run,$(FLOW_PROJECT)/scripts/check_floorplan.tcl,3_place.odb,check_floorplan)
+	$(call flow_run,$(FLOW_DIR)/scripts/place_report.tcl,3_place.odb,place_report)
+
+FLOW_ODB ?= 3_place.odb
+
+flow-gate:
+	$(call flow_gate,$(FLOW_ODB))
+
+check-floorplan:
+	$(call flow_run,$(FLOW_PROJECT)/scripts/check_floorplan.tcl,$(FLOW_ODB),check_floorplan)
+
+# The check must fail on a damaged copy of the placed database
+check-floorplan-bad:
+	$(FLOW_ORFS) CHECK_ODB=$(FLOW_ODB) BAD_DB=$(FLOW_WORK)/floorplan_bad.odb \
+		RUN_SCRIPT=$(FLOW_PROJECT)/tests/cases/floorplan_bad.tcl RUN_LOG_NAME_STEM=floorplan_bad run
+	! $(FLOW_ORFS) CHECK_ODB=$(FLOW_ODB) CHECK_DB=$(FLOW_WORK)/floorplan_bad.odb \
+		RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad run
+	for failure in "has its pins facing west" "is on the north edge" "does not follow its predecessor"; do \
+		grep -q "FAIL: .*$$failure" $(FLOW_LOGS)/check_floorplan_bad.log || { echo "missed: $$failure"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the check failed on the damaged database, as it must"
+
+flow-report:
+	$(call flow_run,$(FLOW_DIR)/scripts/place_report.tcl,$(FLOW_ODB),place_report)
+
+# Global route once on the placed database, for congestion only
+flow-groute:
+	$(call flow_run,$(FLOW_DIR)/scripts/groute.tcl,$(FLOW_ODB),groute)
+
+flow-picture:
+	CHECK_ODB=$(FLOW_ODB) RESULTS_DIR=$(FLOW_RESULTS) PICTURE=$(FLOW_PROJECT)/runs/placed.png \
+		openroad -no_init -threads $(FLOW_THREADS) -python -exit $(FLOW_DIR)/scripts/layout_picture.py
+
+flow-clean:
+	rm -rf $(FLOW_WORK)

@@ -1,0 +1,2 @@
+# Repair and placement add buffers without supply connections
+global_connect
