@@ -132,6 +132,12 @@ Checks
        ERROR and OCCUPANCY equal to the model once 250 ns have passed since
        a change
      - every read
+   * - ``apb_prdata``
+     - unchanged except at the ``pclk`` edge that ends a setup phase, since
+       the specification drives it from a register that loads there; an
+       APB reset, the six ``pclk`` cycles after it and an access that
+       spans it are left out
+     - every ``pclk`` edge
    * - macro ports
      - word addresses, order, slot choice and same-edge collisions, as
        above
@@ -157,7 +163,7 @@ Runs
        four passes later), every neighbour always ready, random colors and
        coverage; throughput figure and the activity for power
      - 3.5 us
-     - 0.08 s
+     - 0.05 s
    * - ``+test=latency``
      - the 512 vectors of the case file, two fresh tiles (clear value 0 and
        0x3F800000) and six tiles whose stored states are built by four
@@ -173,16 +179,16 @@ Runs
        16 passes queued, which must all be taken, and no more than four
        groups beyond them
      - 7 us
-     - 0.11 s
+     - 0.13 s
    * - ``+test=hazards``
      - two passes of one tile with the shader lag swept from 0 to 40 cycles
        (R2), each in another slot; random lag and gaps on two tiles; a
        shader pause of 1 to 12 cycles before each row of a pass with the
-       tile's next pass right behind, and of 4 and 8 cycles in every slot;
-       random shader pauses of up to 20 cycles; 12 back-to-back passes of
-       one tile
-     - 20 us
-     - 0.34 s
+       tile's next pass right behind, and of 4, 8 and 12 cycles in every
+       slot; random shader pauses of up to 20 cycles; 12 back-to-back
+       passes of one tile
+     - 26 us
+     - 0.44 s
    * - ``+test=scoreboard``
      - a done while the next pass waits for shade data, then a new tile
        (R3); a tile's last done from four cycles before to four cycles
@@ -192,7 +198,7 @@ Runs
        31 passes pending in each of the 16 slots in turn; done errors and
        their clearing; random traffic with late dones
      - 18 us
-     - 0.30 s
+     - 0.29 s
    * - ``+test=core_reset``
      - rst_n alone at each row of a pass with new passes presented through
        the reset (R4), a done sampled in reset; rst_n with blend_ready low
@@ -200,7 +206,7 @@ Runs
        rst_n at random points; a long rst_n with APB accesses to the core
        registers
      - 3 us
-     - 0.05 s
+     - 0.06 s
    * - ``+test=config``
      - CLEAR_VALUE, then each reset alone and both together, read back and
        a new tile (R5); CLEAR_VALUE written while fresh passes are issued;
@@ -208,14 +214,14 @@ Runs
        registers, back-to-back accesses; presetn in the middle of an
        access; an access in the first cycle after each reset
      - 3 us
-     - 0.06 s
+     - 0.04 s
    * - ``+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5``
      - from a random start state: a CLEAR_VALUE write, then rst_n, presetn
        or both at minimum length (4 clk, 3 pclk), started every 2, 3 or 4
        clock cycles over the 60 cycles of the transfer; then resets in every
        third cycle of a status transfer (a done error and a release)
      - 29 us
-     - 0.44 s
+     - 0.30 s
    * - ``+test=random +seed=1``
      - 240 passes on 24 tiles, random gaps, blend drops, done delays and
        background APB traffic
@@ -224,24 +230,29 @@ Runs
    * - ``+test=random +seed=2``
      - as seed 1 with heavier gaps and a receiver that waits for valid
      - 4 us
-     - 0.09 s
+     - 0.06 s
    * - ``+test=random +seed=3``
      - as seed 1 on four tiles, with a random shader lag
      - 4 us
-     - 0.08 s
+     - 0.06 s
 
 A directed case that needs a given slot first fills all 16 slots with
 filler tiles whose dones are held back, then sends the done of the filler
 in that slot, so that the next new tile takes it. The write-pending bit of a
 row only matters when the rows before it in the next pass are not held
 themselves, which is why the hazard cases pause the shader inside a pass.
+A pause of 12 cycles outlasts the write-back, so the row before the pause
+has been written when the next row is issued. A write-pending bit set by
+the wrong row would then wait for a write that never comes, and the run
+hangs.
 
 Every run has a watchdog at 2 ms of simulated time, fails when a merged
 group is outstanding for 4,000 cycles while the blend unit is ready, and
 fails when a wait for the block to drain exceeds its limit. Resets start
 before the first clock edge, so no check runs on the random start state.
-The times are processor seconds for the RTL, about 1.7 s for all runs
-together. On the synthesized netlist every run also passes, from three
+The times are processor seconds for the RTL as ``signoff`` reports them,
+about 1.5 s for all runs together. On the synthesized netlist every run
+also passes, from three
 random starts and from all ones, in about 2 s a start.
 
 Figures
@@ -331,35 +342,140 @@ Checks seen to fail
 -------------------
 
 The bench was run against variants of the block with one fault each, from
-``signoff run signoff/cottonwood_fms.toml --only mutants`` with four draws of
-mutants. A mutant counts as caught when a run fails or hangs.
+``signoff run signoff/cottonwood_fms.toml --only lock,design,bench,mutants
+-j 6`` with four draws of mutants. A mutant counts as caught when a run
+fails or hangs. The first columns are the bench before the check of
+``apb_prdata`` and the 12-cycle pauses in every slot were added, the last
+two are the bench as it stands.
 
 .. list-table::
    :header-rows: 1
 
    * - draw
-     - all modules (bar 26 of 30)
-     - control logic (bar 14 of 20)
+     - all modules, before
+     - control logic, before
+     - all modules
+     - control logic
+   * - bar
+     - 26 of 30
+     - 14 of 20
+     - 26 of 30
+     - 14 of 20
    * - default
+     - 27
+     - 19
      - 27
      - 19
    * - ``--seed 2``
      - 30
      - 16
+     - 30
+     - 16
    * - ``--seed 3``
      - 26
+     - 19
+     - 27
      - 19
    * - ``--seed 4``
      - 30
      - 18
+     - 30
+     - 19
 
-Most survivors change only when a status copy is loaded, how a
-synchronizer flop is reset, or ``blend_values`` while ``blend_valid`` is
-low, which the specification leaves free. The rest are in the write-pending
-bits of a single row, where the read of the next pass's row is already held
-back by the rows before it. The read-data window was also seen to fail on a
-variant that drops the read enable while the pipeline is stopped and relies
-on the macro holding its output.
+The ``apb_prdata`` check caught a variant whose read data register loads in
+every cycle, and the 12-cycle pauses one whose write-pending bit for row 2
+of slot 4 is set when row 3 is issued. The read-data window was also seen
+to fail on a variant that drops the read enable while the pipeline is
+stopped and relies on the macro holding its output.
+
+Survivors
+~~~~~~~~~
+
+For each remaining survivor we compared every output port in every
+``clk`` cycle, and every macro access, with the unmutated design over all
+runs. What differs is listed below, and none of it is fixed by the
+specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - fault
+     - why no run can fail
+   * - default
+     - ``fms_apb.sv`` line 172, the load condition of the OCCUPANCY copy
+       inverted
+     - The copy then takes the core's held status in almost every
+       ``pclk`` cycle instead of once per handshake, so a new count shows
+       a few cycles sooner. The specification bounds that delay only from
+       above.
+   * - default
+     - ``fms_packer.sv`` line 83, the output register loads whenever it is
+       free
+     - The extra loads carry no group and change ``blend_values`` and
+       ``blend_fmask`` only while ``blend_valid`` is low (seen after a core
+       reset), where the specification leaves them free.
+   * - default
+     - ``fms_scoreboard.sv`` line 155, bit 1 of the write address inverted
+       in the clear of slot 15's row 0 write-pending bit
+     - The bit is cleared when row 2 lands instead of row 0. Row 2 always
+       lands after row 0 of the same pass, so the bit only clears two
+       cycles late. Row 0 of the tile's next pass waits for it only when
+       that pass starts 11 or 12 cycles after the last one, inside the
+       "about 12 cycles" for which no throughput is promised. The hazard
+       and scoreboard runs show the delay and pass.
+   * - default
+     - ``fms_clock_gate.sv`` line 13, a core reset no longer opens clock
+       gate 7 of lane 4
+     - That lane stage keeps its contents through a reset that finds its
+       enable low. The next group overwrites them, so they reach
+       ``blend_values`` and ``blend_fmask`` only while ``blend_valid`` is
+       low.
+   * - ``--seed 2``
+     - ``fms_config.sv`` line 79, a status transfer starts whenever the
+       acknowledge is low
+     - The core refreshes the status copy more often, so OCCUPANCY follows
+       the core sooner, as in the first row.
+   * - ``--seed 2``
+     - ``fms_ingress.sv`` line 153, the request register advances without
+       a valid request
+     - It loads data behind a valid bit that stays low. Nothing at the
+       ports or the macros changed in any run.
+   * - ``--seed 2``, ``--seed 4``
+     - ``fms_scoreboard.sv`` line 155, the landing or the slot match stuck
+       at 1 in the clear of one write-pending bit
+     - The bit is also cleared by a write of the same row number in another
+       slot, or by the address left in the write register. A row of the
+       next pass can reach its word early only after a shader gap of three
+       or more cycles before the row, and such a gap puts every other write
+       of that row number before the row is issued. No macro access changed
+       in any run, nor in a trial with a core reset that leaves the address
+       of an unfinished pass and then that case in slot 0.
+   * - ``--seed 2``, ``--seed 3``
+     - ``fms_scoreboard.sv`` line 140, the reset of the fresh bits lost or
+       one of its bits set
+     - A slot's fresh bits are all set when it is allocated, and a core
+       reset frees every slot, so their reset value is never read.
+   * - ``--seed 3``
+     - ``fms_apb.sv`` line 172, the ERROR copy loads in every cycle of a
+       status request
+     - The core holds the status data while it requests, so the extra
+       loads repeat the same value.
+   * - ``--seed 3``
+     - ``fms_sync.sv`` line 15, the first flop of the configuration-needed
+       synchronizer not reset
+     - The flop samples the core's level through the APB reset, so the
+       level only arrives one ``pclk`` cycle sooner after it. The APB side
+       resends the configuration after its reset in any case.
+   * - ``--seed 3``
+     - ``fms_reset_sync.sv`` line 23, the scan bypass of the reset that
+       clears the status request synchronizer selected in operation
+     - The status crossing runs with other timing. OCCUPANCY shows new
+       counts at other moments, still within 10 ``pclk`` cycles, and after
+       a 4-cycle core reset STATUS.CORE_READY stays set for one more read
+       before it shows the reset. The specification does not say how soon
+       STATUS follows a core reset, and the bench judges CORE_READY only in
+       a core reset longer than 250 ns.
 
 Open points
 -----------

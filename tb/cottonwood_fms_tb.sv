@@ -1016,6 +1016,27 @@ module cottonwood_fms_tb;
         if (checking && !presetn && apb_pready)
             fail("apb_pready high in APB reset");
 
+    // apb_prdata loads only at the end of a setup phase
+    logic [31:0] held_prdata = '0;
+    bit          prdata_known = 0;
+    bit          access_across_reset = 0;
+
+    always @(posedge pclk) begin
+        bit setup_end;
+        setup_end = apb_psel && !apb_penable;
+        #(0.1 * pclk_period_ns);
+        if (!presetn && apb_psel)
+            access_across_reset = 1;
+        else if (!apb_psel)
+            access_across_reset = 0;
+        if (checking && prdata_known && presetn && !setup_end && !access_across_reset
+            && $realtime - apb_reset_rise_ns > 6 * pclk_period_ns && apb_prdata !== held_prdata)
+            fail($sformatf("apb_prdata changed from %h to %h outside the end of a setup phase (psel %b penable %b)",
+                           held_prdata, apb_prdata, apb_psel, apb_penable));
+        held_prdata = apb_prdata;
+        prdata_known = checking;
+    end
+
     function automatic bit core_up(real start_ns);
         return rst_n && core_ready_ns >= 0 && start_ns - core_ready_ns > SETTLE_NS && start_ns - core_reset_rise_ns > SETTLE_NS;
     endfunction
@@ -1733,11 +1754,12 @@ module cottonwood_fms_tb;
                 push_pass(12'h0C8, 0);
                 wait_quiet();
             end
-        // and in every slot
+        // and in every slot; the 12-cycle pause outlasts the write-back, so the row after it issues with the
+        // row before it already written
         for (int slot = 0; slot < slot_count; slot++) begin
             free_slot(slot);
             for (int row = 0; row < 7; row++)
-                for (int pause = 4; pause <= 8; pause += 4) begin
+                for (int pause = 4; pause <= 12; pause += 4) begin
                     shade_pause_at = depth_count + row + 1;
                     shade_pause_length = pause;
                     push_pass(12'h0C9, 0);
