@@ -67,23 +67,23 @@ the verification plan, the models in the protocol model document.
        for about 1,100 wires.
      - high
      - each half's banks in two groups flanking its lanes, pins facing them
-     - run: global route congestion and M4/M6 use over each macro group
-       (the run records)
+     - run groute_1 in the run records: still open, up to 1,190 nets cross a
+       bank column on 1,050 M6 tracks, overflow 82,839
    * - R7
      - The locked cell figure is twice the estimate.
      - medium
      - none: the lock's figure is a ceiling, since synthesis settings alone
        move the count by half; the count is recorded against 50,000 at
        every synthesis
-     - run: first synthesis, 53,065 cells at 8 lanes (the run records)
+     - run synth_1 in the run records: 53,323 cells at 8 lanes
    * - R8
      - Clusters at both ends with macros on the south edge leave about
        165 um for 1,103 pins.
      - low
      - macro columns against the north edge leave the whole south edge for
        the blend pins
-     - run: pin placement, pins per um along the south edge (the run
-       records)
+     - run place_3 and the floorplan check: 3.40 blend and done pins per um
+       along the south edge
    * - S1
      - Whether a tile keeps its colors depends on whether its last done
        arrives one cycle before or after its next pass.

@@ -67,5 +67,5 @@ with their pin edge in yellow, scan flops in blue, logic in grey, buffers in
 green, clock gates in orange, tap columns in black, ports as black marks on
 the die edge. It is drawn by ``make -f flow/flow.mk flow-picture``.
 
-Nothing here has been run through clock tree synthesis, detailed routing or
-sign-off.
+The global route of place_3 is recorded in ``groute_1.rst``. Nothing here
+has been run through clock tree synthesis, detailed routing or sign-off.

@@ -12,8 +12,9 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 ![Placed block, 322 x 80 um, macros in red](runs/placed.png)
 
 The block is **not signed off**. The design is placed on its floorplan and
-meets setup at placement; clock tree, routing, GDS and the full sign-off run
-have not been made yet.
+meets setup at placement, but global routing overflows over the bank
+columns; clock tree, detailed routing, GDS and the full sign-off run have not
+been made yet.
 
 ## Targets and results
 
@@ -26,10 +27,11 @@ have not been made yet.
 | utilization at placement | 52% at the start | 54.0% placed (cells 8,979 um2, macros 5,009 um2, core 25,882 um2) | runs/place_3.rst, scripts/implementation_figures.tcl |
 | SLVT share | at most 25% of cells | 0.3% placed | scripts/implementation_figures.tcl |
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +28.9 ps after detailed placement (no tree, estimated wires) | runs/place_3.rst |
+| global route | no overflow | overflow 82,839; M6 over the bank columns at up to 113% (finding R6 open) | runs/groute_1.rst |
 | hold at FF, 8 ps uncertainty | slack at least 0 | not repaired before the clock tree | open |
 | static IR drop | 3% per rail, 2.5 mW per macro | not run | open |
 | DRC and LVS | clean | not run | open |
-| mutants | 26 of 30, 14 of 20 in control | pass, 4 survivors in the default draw | `make ci-test` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 in the default draw; survivors explained in the verification plan | `make ci-test`, commit cd8a328 |
 | coverage | 90% of lines and branches | pass | signoff `coverage`, commit 80e246c |
 
 SRAM timing and IR figures rest on the macros' abstract models (a typical
@@ -44,8 +46,10 @@ macros and power grid, placement with setup met, the scheduler's protocol
 models, and the project's own checks (four-state reset, scan flush, floorplan
 and scan targets, utilization and SLVT share).
 
-Open: the clock tree and timing repair at both corners, routing, GDS, the
-full `signoff` run in both modes, IR drop, DRC and LVS, and RTL freeze.
+Open: the global-route overflow over the bank columns, the clock tree and
+timing repair at both corners, detailed routing, GDS, the full `signoff` run
+in both modes, IR drop, DRC and LVS, and RTL freeze. `make signoff` does not
+exist yet.
 
 ## Layout of the repository
 
