@@ -20,9 +20,9 @@ been made yet.
 
 | target | specification | measured | where |
 |---|---|---|---|
-| throughput, workload with non-conflicting tiles | at least 1 pixel per lane per cycle | 1.000 | bench `workload`, commit 80e246c |
-| lane-to-bank-to-lane read | at most 7 cycles, equal at every bank | 6 at all 32 lane and bank pairs (spread 0); half of the loop inferred, see the verification plan | bench `latency`, commit 80e246c |
-| tile hazard check against 16 tiles | one cycle | one cycle by construction (registered tag match), exercised by bench `scoreboard` | bench, commit 80e246c |
+| throughput, workload with non-conflicting tiles | at least 1 pixel per lane per cycle | 1.000 | bench `workload`, commit 93cc0da |
+| lane-to-bank-to-lane read | at most 7 cycles, equal at every bank | 6 at all 32 lane and bank pairs (spread 0); half of the loop inferred, see the verification plan | bench `latency`, commit 93cc0da |
+| tile hazard check against 16 tiles | one cycle | one cycle by construction (registered tag match), exercised by bench `scoreboard` | bench, commit 93cc0da |
 | cells | about 50,000 (ceiling 100,000) | 53,323 at LANES = 8 (50,074 without buffers and ties) | runs/synth_1.rst |
 | utilization at placement | 52% at the start | 54.0% placed (cells 8,979 um2, macros 5,009 um2, core 25,882 um2) | runs/place_3.rst, scripts/implementation_figures.tcl |
 | SLVT share | at most 25% of cells | 0.3% placed | scripts/implementation_figures.tcl |
@@ -32,7 +32,7 @@ been made yet.
 | static IR drop | 3% per rail, 2.5 mW per macro | not run | open |
 | DRC and LVS | clean | not run | open |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30 and 19 of 20 in the default draw; survivors explained in the verification plan | `make ci-test`, commit cd8a328 |
-| coverage | 90% of lines and branches | pass | signoff `coverage`, commit 80e246c |
+| coverage | 90% of lines and branches | pass | signoff `coverage`, commit 93cc0da |
 
 SRAM timing and IR figures rest on the macros' abstract models (a typical
 Liberty view and the LEF), so they are estimates.
