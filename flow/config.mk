@@ -51,6 +51,13 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/supplies.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
+# Clock tree: the register files join the register tree after it is built,
+# and the port budgets are read again from the built tree before repair
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FMS_FLOW_SDC = $(SDC_FILE)
+
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -4,7 +4,7 @@ Cottonwood-FMS run records
 Each row is a run that decided something, with its record beside this file.
 Timing is at the slow corner with 5% OCV and 30 ps of setup uncertainty, from
 the flow's own SDC, with ideal clocks and placement parasitics (global-route
-parasitics for the routed row). Hold is the worst at the fast corner before
+parasitics for the routed row, propagated clocks for the clock tree). Hold is the worst at the fast corner before
 any hold repair. The register files have a typical view only, so every
 figure through them is an estimate.
 
@@ -59,6 +59,15 @@ figure through them is an estimate.
      - 82,839
      - not run
      - 13,988 um2, 54%
+
+   * - cts_1
+     - clock tree of place_3 (trial, outside CI)
+     - -26.7 ps
+     - -158 ps
+     - -165.2 ps
+     -
+     - not run
+     - not recorded
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 

@@ -71,7 +71,7 @@ foreach entry $::fms_macro_clocks {
 utl::info FLW 172 "[llength $::fms_macro_clocks] macro clock pins hung on register leaves"
 
 set ::clock_tree_built 1
-read_sdc $::env(FMS_SDC)
+read_sdc $::env(FMS_FLOW_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -1,9 +1,15 @@
-# Placed timing at the slow corner, from the flow's own SDC
+# Timing of a database at the slow corner, from the flow's own SDC
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
+
+# From the clock tree on, the SDC propagates the clocks and takes the port
+# budgets from the built tree
+if {![string match 3_* $::env(CHECK_ODB)]} {
+    set ::clock_tree_built 1
+}
 read_sdc $::env(PROJECT_DIR)/flow/sdc/cottonwood_fms.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
