@@ -46,8 +46,10 @@ macros and power grid, placement with setup met, the scheduler's protocol
 models, and the project's own checks (four-state reset, scan flush, floorplan
 and scan targets, utilization and SLVT share).
 
-Open: the global-route overflow over the bank columns, the clock tree and
-timing repair at both corners, detailed routing, GDS, the full `signoff` run
+Open: the global-route overflow over the bank columns (most crossing nets
+are local lane and crossbar wiring that the placer spread over the bank
+groups, runs/groute_1.rst), the clock tree and timing repair at both corners
+(a first trial, runs/cts_1.rst, misses setup by 26.7 ps and hold by 165 ps), detailed routing, GDS, the full `signoff` run
 in both modes, IR drop, DRC and LVS, and RTL freeze. `make signoff` does not
 exist yet.
 
