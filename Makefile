@@ -2,7 +2,7 @@
 SIGNOFF_CONFIG := signoff/cottonwood_fms.toml
 PYTHON ?= python3
 
-.PHONY: all bench mutants cases model ci-test ci-flow ci-early
+.PHONY: all bench mutants cases model ci-test ci-flow ci-early signoff own-checks
 
 all: bench
 
@@ -29,10 +29,23 @@ ci-early:
 cases:
 	$(PYTHON) model/gen_cases.py --check
 
+# The whole level from a clean checkout: the flow to GDS, the project's own
+# checks on the result, then every check of signoff
+signoff: flow-final
+	$(MAKE) own-checks
+	signoff run $(SIGNOFF_CONFIG) -j 8
+
+own-checks:
+	$(MAKE) four-state
+	$(MAKE) scan-flush
+	$(MAKE) figures
+	$(MAKE) checks-bad
+
 # Model checking of the tile scoreboard, outside CI
 model:
 	command -v rumur >/dev/null || (apt-get update && apt-get install -y rumur)
 	bash model/murphi/run.sh
 
 -include flow/flow.mk
+-include flow/views.mk
 -include scripts/checks.mk

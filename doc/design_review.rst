@@ -4,7 +4,9 @@ Cottonwood-FMS design review record
 The plan was read by reviewers who had no part in it, each looking for one
 kind of failure: ordinary operation; limits, errors and mode changes; and
 budgets. They worked the cases by hand. A second reading of the plan added
-cases S1 to S6, and the protocol models added M1 and M2. Each entry below
+cases S1 to S6, and the protocol models added M1 and M2. The floorplan was
+changed after the first global route (R6) and read again by a reviewer who
+had only the requirements and the revised plan, which added F1 to F4. Each entry below
 gives the failing case in short, its severity, the fix that the design
 carries, and the test or run that covers it. The bench runs are described in
 the verification plan, the models in the protocol model document.
@@ -66,9 +68,11 @@ the verification plan, the models in the protocol model document.
      - Eight macros in one cluster leave 279 M4 and 1,154 derated M6 tracks
        for about 1,100 wires.
      - high
-     - each half's banks in two groups flanking its lanes, pins facing them
-     - run groute_1 in the run records: still open, up to 1,190 nets cross a
-       bank column on 1,050 M6 tracks, overflow 82,839
+     - each half's banks in two groups flanking its lanes; after groute_1
+       (up to 1,190 nets across a stacked bank column on 1,050 M6 tracks,
+       overflow 82,839) all macros stand in one row of 33.6 um, which leaves
+       M2, M4 and M6 free in a 47 um band under them
+     - run groute_2 in the run records
    * - R7
      - The locked cell figure is twice the estimate.
      - medium
@@ -152,3 +156,30 @@ the verification plan, the models in the protocol model document.
        edge and held
      - bench ``stalls``: depth every 2 to 4 cycles, shader lag 0 to 3,
        blend_ready pulses at every phase; pipeline model
+   * - F1
+     - The plan reached the followpins through M7 and M5 straps, which both
+       run north-south and never cross, so no via joins them.
+     - high
+     - M5 straps join M8 by stacked vias at each crossing, M7 joins M8; the
+       plan now says so (the power grid script already did)
+     - signoff ``grid`` and ``ir``
+   * - F2
+     - With uniform M5 straps at 10.8 or 12 um, 10 to 14 of the 18 macros
+       miss a VDD or VSS strap across their M4 supply bars.
+     - medium
+     - a macro grid with M5 straps every 2.7 um over each macro, found by
+       query
+     - signoff ``grid`` and ``macros``
+   * - F3
+     - The plan gave the macro row as about 250 um, where the pairs, the
+       centre and the survival macro add up to 255.1 um.
+     - low
+     - figure corrected in the plan
+     - floorplan check (macro positions by group)
+   * - F4
+     - With the macros against the north edge, their M4 pins lie on track
+       only for one core height in eight, since rows are 0.27 um and M4
+       tracks 0.048 um.
+     - low
+     - the macro placement script snaps each macro's y down to the M4 pitch
+     - signoff ``routing`` (pin access in detailed routing)

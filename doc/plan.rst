@@ -209,10 +209,12 @@ Floorplan
 
 The outline is a 4:1 rectangle with the long edges facing the depth unit
 (north) and the blend unit (south). It is sized from the synthesized cell
-area at 52% utilization. Each bank's two macros are stacked in one column
-against the north edge, and the banks of each half flank its lanes in two
-groups, pins facing the lanes. That leaves a band along the whole south edge
-for the output packer and the blend pins.
+area at 52% utilization. All 18 macros stand in one row against the north
+edge. A bank's two macros face each other across a channel of 10 um that
+takes their pins, and the banks of each half flank its lanes in two groups
+of two banks, the pairs back to back. Under the row, a band of about 47 um
+runs the whole length of the block with every routing layer free, for the
+lanes, the crossbar, the output packer and the blend pins.
 
 .. list-table::
    :header-rows: 1
@@ -223,33 +225,42 @@ for the output packer and the blend pins.
      - shade pins and skid, ingress, survival-mask macro, scoreboard;
        depth pins at the north-west, done pins at the south-west
    * - banks 0-1
-     - pins facing east (MY)
+     - each bank's low half mirrored (MY), pins facing its high half (R0)
    * - lanes 0-3
      - in order, output packer for pixels 0-3 below them
    * - banks 2-3
-     - pins facing west (R0)
+     - as banks 0-1
    * - centre
      - fragment-mask macro on the north edge, clk and rst_n pins beside it
    * - banks 4-5
-     - pins facing east (MY)
+     - as banks 0-1
    * - lanes 4-7
      - in order, output packer for pixels 4-7 below them
    * - banks 6-7
-     - pins facing west (R0)
+     - as banks 0-1
    * - east strip
      - APB, configuration, scan and test pins
 
-The macros block M1 to M4, so over a bank group only M6 runs east-west. The
-busiest cut over a group carries one bank's bus (about 265 wires) and the
-joined groups for the lanes beyond it (up to 320), about half of the M4 and
-M6 tracks left there after derating. We found in review that one eight-macro
-cluster per half needs 96% of them (finding R6), which is why the banks are
-split around the lanes.
+The macros block M1 to M4, so over them only M6 runs east-west. We first
+stacked each bank's macros in a column of 67.2 um, which left M6 alone for
+all east-west wiring over 84% of the height at every bank group. Global
+routing then overflowed there (run groute_1 in the run records): the placer
+spreads each lane's logic to both sides of the groups, and up to 1,190 nets
+crossed a column on 1,050 M6 tracks. With the macros in one row of 33.6 um,
+a cut through a bank group finds about 525 M6 tracks over the macros and
+M2, M4 and M6 in full under them (about 1,300, 975 and 730 tracks in 47 um),
+three times the capacity of the stacked columns, so the placement of the
+lanes no longer decides routability.
 
-Power is a mesh on M8 and M9 with the M9 straps as the block's supply pins,
-reached through M5 and M7 straps and the M1 followpins. M4 and M6 carry no
-straps outside the macro groups, since they hold the crossbar. Signals stay
-on M2 to M7.
+Power is a mesh on M8 and M9, with the M9 straps as the block's supply
+pins. M5 straps (a pair every 5.4 um) reach down to the M1 and M2 followpins
+and up to M8 through stacked vias at each crossing, which take only a small
+M6 pad each. M7 straps every 21.6 um join M8 as well. The macros' supply pins
+are M4 bars across their width, so each macro gets M5 straps of its own every
+2.7 um, at least three of each rail across its 8.26 um of bars. M4 and M6
+carry no straps, since they hold the east-west signal wiring. Signals stay on
+M2 to M7. Each macro row's bottom edge is snapped to the M4 track pitch, so
+that the macro pins lie on tracks.
 
 Cell flavours: LVT for flops, clock buffers and logic, SLVT only where repair
 needs it (at most 25% of cells), RVT where leakage recovery allows.
@@ -276,9 +287,11 @@ Sizes and budgets
    * - core height and width
      - about 80 x 320 um
      - 4:1, height = sqrt(area / 4)
-   * - bank column
-     - 67.2 um
-     - two macros of 33.6 um, leaving about 13 um along the south edge
+   * - macro row
+     - 33.6 um high, 255 um of macros and channels
+     - 16 bank macros in pairs of 26.72 um (two macros and a 10 um
+       channel), fragment-mask and survival macros, leaving about 47 um
+       along the south edge
    * - blend and done pins
      - 1,103 on the south edge, about 3.4 per um
      - 1,024 + 64 + 2 + 13 over about 320 um

@@ -61,4 +61,6 @@ export FMS_FLOW_SDC = $(SDC_FILE)
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/layer_rc.tcl

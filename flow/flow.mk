@@ -11,10 +11,7 @@ FLOW_RESULTS := $(FLOW_WORK)/results/asap7/cottonwood_fms/base
 FLOW_LOGS := $(FLOW_WORK)/logs/asap7/cottonwood_fms/base
 FLOW_SDC := $(FLOW_DIR)/sdc/cottonwood_fms.sdc $(FLOW_DIR)/sdc/func.sdc $(FLOW_DIR)/sdc/shift.sdc
 
-# The platform sets DONT_USE_CELLS itself, so ours goes on the command line.
-# DFFHQx4 has no scan twin, and SLVT is kept out of synthesis for repair.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
-FLOW_DONT_USE_SYNTH := $(FLOW_DONT_USE) SDF* *_ASAP7_75t_SL
+include $(FLOW_DIR)/dont_use.mk
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -32,18 +29,36 @@ define flow_gate
 	done
 endef
 
-# ORFS does not track our hooks, so a change to any flow file restarts the run
-FLOW_SOURCES := $(wildcard $(FLOW_DIR)/config.mk $(FLOW_DIR)/scripts/* $(FLOW_DIR)/sdc/*)
+# Inputs of each stage, by the prefix of its results. ORFS compares dates
+# only and knows nothing of our hooks, so flow/scripts/stamp.sh redoes a stage
+# when the content of its inputs changes.
+FLOW_SCRIPTS := $(FLOW_DIR)/scripts
+flow_comma := ,
+flow_empty :=
+flow_space := $(flow_empty) $(flow_empty)
+flow_list = $(subst $(flow_space),$(flow_comma),$(strip $(1)))
 
-$(FLOW_WORK)/flow.stamp: $(FLOW_SOURCES)
-	rm -rf $(FLOW_RESULTS) $(FLOW_WORK)/objects $(FLOW_WORK)/reports $(FLOW_WORK)/logs
-	mkdir -p $(FLOW_WORK)
-	touch $@
+FLOW_RTL := $(addprefix $(FLOW_PROJECT)/,$(shell sed -e 's/\#.*//' -e 's://.*::' $(FLOW_FILE_LIST)))
+FLOW_STAGES := \
+	1=$(call flow_list,$(FLOW_DIR)/config.mk $(FLOW_DIR)/dont_use.mk $(FLOW_FILE_LIST) $(FLOW_RTL) $(FLOW_SDC) \
+		$(FLOW_SCRIPTS)/synth_wrappers.tcl $(FLOW_SCRIPTS)/wrappers.tcl) \
+	2=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,outline.tcl regions.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl fastroute.tcl)) \
+	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl supplies.tcl)) \
+	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl)) \
+	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl)) \
+	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl))
+
+.PHONY: flow-stamp flow-stamp-record
+flow-stamp:
+	sh $(FLOW_SCRIPTS)/stamp.sh $(FLOW_WORK) $(FLOW_RESULTS) $(FLOW_STAGES)
+
+flow-stamp-record:
+	STAMP_RECORD=1 sh $(FLOW_SCRIPTS)/stamp.sh $(FLOW_WORK) $(FLOW_RESULTS) $(FLOW_STAGES)
 
 .PHONY: flow-synth ci-place flow-place flow-gate check-floorplan check-floorplan-bad \
-	flow-report flow-groute flow-picture flow-clean
+	flow-report flow-groute flow-picture flow-clean flow-cts flow-route flow-final
 
-flow-synth: $(FLOW_WORK)/flow.stamp
+flow-synth: flow-stamp
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)" synth
 
 # CI: synthesis to global placement, then the gate and the floorplan check
@@ -58,6 +73,17 @@ flow-place: flow-synth
 	$(call flow_gate,3_place.odb)
 	$(call flow_run,$(FLOW_PROJECT)/scripts/check_floorplan.tcl,3_place.odb,check_floorplan)
 	$(call flow_run,$(FLOW_DIR)/scripts/place_report.tcl,3_place.odb,place_report)
+
+# Clock tree, routing and the final database, DEF, netlist, SPEF and GDS
+flow-cts: flow-synth
+	$(FLOW_ORFS) cts
+	$(call flow_run,$(FLOW_DIR)/scripts/place_report.tcl,4_cts.odb,place_report)
+
+flow-route: flow-cts
+	$(FLOW_ORFS) route
+
+flow-final: flow-route
+	$(FLOW_ORFS) finish
 
 FLOW_ODB ?= 3_place.odb
 
@@ -82,8 +108,11 @@ flow-report:
 	$(call flow_run,$(FLOW_DIR)/scripts/place_report.tcl,$(FLOW_ODB),place_report)
 
 # Global route once on the placed database, for congestion only
+# The overflow after a few rounds shows the congestion well enough
+GROUTE_ITERATIONS ?= 5
+
 flow-groute:
-	$(call flow_run,$(FLOW_DIR)/scripts/groute.tcl,$(FLOW_ODB),groute)
+	GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) $(call flow_run,$(FLOW_DIR)/scripts/groute.tcl,$(FLOW_ODB),groute)
 
 flow-picture:
 	CHECK_ODB=$(FLOW_ODB) RESULTS_DIR=$(FLOW_RESULTS) PICTURE=$(FLOW_PROJECT)/runs/placed.png \

@@ -101,7 +101,7 @@ if {$slvt > 0.25 * $cells} {
     fail "SLVT cells are [format %.1f [expr {100.0 * $slvt / $cells}]]% of the cells"
 }
 
-# Macros: bank columns against the north edge, pins facing the lanes
+# Macros: one row against the north edge, each bank a pair facing its channel
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y $::env(MACRO_ROWS_HALO_Y)
 set regions [fms_regions]
@@ -122,8 +122,8 @@ foreach inst $macros {
     set facing [expr {[um $pin] < ($x0 + $x1) / 2 ? "west" : "east"}]
 
     if {[regexp {g_bank\[(\d)\]\.u_ram_(lo|hi)\.u_macro$} $name -> bank half]} {
-        set expected [expr {$bank % 4 < 2 ? "east" : "west"}]
-        dict lappend columns $bank [list $x0 $y0 $y1]
+        set expected [expr {$half eq "lo" ? "east" : "west"}]
+        dict set columns $bank $half $x0
         lassign [dict get $regions banks[expr {$bank / 2 * 2}][expr {$bank / 2 * 2 + 1}]] g0 g1
         if {$x0 < $g0 - 0.1 || $x1 > $g1 + 0.1} {
             fail "$name lies outside its bank group"
@@ -147,7 +147,7 @@ foreach inst $macros {
     if {$facing ne $expected} {
         fail "$name ([$inst getOrient]) has its pins facing $facing, not $expected"
     }
-    if {![regexp {u_ram_lo} $name] && $top - $y1 > 0.3} {
+    if {$top - $y1 > 0.3} {
         fail "$name is [format %.2f [expr {$top - $y1}]] um below the north edge"
     }
 
@@ -163,20 +163,20 @@ foreach inst $macros {
 if {[llength $macros] != 18} {
     fail "[llength $macros] macros, expected 18"
 }
-dict for {bank stack} $columns {
-    lassign [lindex $stack 0] xa
-    lassign [lindex $stack 1] xb
-    if {[llength $stack] != 2 || abs($xa - $xb) > 0.01} {
-        fail "bank $bank is not one column of two macros"
+dict for {bank pair} $columns {
+    if {![dict exists $pair lo] || ![dict exists $pair hi]} {
+        fail "bank $bank is not a pair of macros"
+    } elseif {abs([dict get $pair hi] - [dict get $pair lo] - $::fms_macro_width - $::fms_channel) > 0.06} {
+        fail "bank $bank does not have its halves either side of one channel"
     }
 }
 for {set bank 0} {$bank < 7} {incr bank} {
-    if {[lindex [dict get $columns $bank] 0 0] >= [lindex [dict get $columns [expr {$bank + 1}]] 0 0]} {
+    if {[dict get $columns $bank lo] >= [dict get $columns [expr {$bank + 1}] lo]} {
         fail "bank $bank is not west of bank [expr {$bank + 1}]"
     }
 }
 figure south_band_um [format "%.2f" [expr {$lowest - $bottom}]]
-if {$lowest - $bottom < 10.0} {
+if {$lowest - $bottom < 40.0} {
     fail "the band under the macros is [format %.2f [expr {$lowest - $bottom}]] um"
 }
 

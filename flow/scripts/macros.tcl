@@ -1,4 +1,4 @@
-# Macro placement: bank columns against the north edge, pins facing the lanes
+# Macro placement: one row against the north edge, each bank's pair facing its channel
 
 source $::env(PROJECT_DIR)/flow/scripts/wrappers.tcl
 source $::env(PROJECT_DIR)/flow/scripts/regions.tcl
@@ -26,13 +26,9 @@ foreach inst [$block getInsts] {
     set height [ord::dbu_to_microns [$master getHeight]]
     set name [plain_name $inst]
 
-    # Value banks: the low half below the high half
     if {[regexp {g_bank\[(\d)\]\.u_ram_(lo|hi)\.u_macro$} $name -> bank half]} {
-        set y [snap [expr {$top - 2 * $height}] 0.048]
-        if {$half eq "hi"} {
-            set y [expr {$y + $height}]
-        }
-        place $inst [snap [bank_column $bank] 0.054] $y [bank_orientation $bank]
+        set y [snap [expr {$top - $height}] 0.048]
+        place $inst [snap [bank_macro_x $bank $half] 0.054] $y [bank_orientation $half]
         incr placed
     } elseif {[regexp {u_fmask_ram\.u_macro$} $name]} {
         lassign [dict get $regions centre] x0 x1
