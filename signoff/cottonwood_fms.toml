@@ -34,3 +34,42 @@ reason = "scan flops and chains are inserted by the flow after synthesis"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["blend_fmask"]
+reason = "the compaction puts sample 0 in slot 0 and sample 1 in slot 0 or 1, so bits 0, 1 and 3 of each pixel's fragment mask are always 0 (interface specification, merge rule 3)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "every APB access is answered from registers loaded in its setup phase, and the registers are word-aligned, so penable and the byte offset carry no information"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_request", "u_apb.status_acknowledge", "u_config.config_acknowledge", "u_config.config_needed", "u_config.status_request"]
+reason = "four-phase handshakes between pclk and clk, each signal through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and releases through two-flop synchronizers in clk (the core's reset) and pclk (the core-alive flag)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "the APB reset asserts asynchronously and releases through a two-flop synchronizer in pclk, and clears the core-alive synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.config_data"]
+reason = "configuration word held in pclk from the request until its acknowledge; clk samples it only after the synchronized config_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.status_data"]
+reason = "status word held in clk from the request until its acknowledge; pclk samples it only after the synchronized status_request"

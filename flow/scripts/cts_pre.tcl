@@ -1,9 +1,77 @@
-# Before the tree: macro clock pins off the net, clock wires estimated on M5
+# Before the tree: clock gates split by place, macro clock pins off the net,
+# clock wires estimated on M5
+
+set block [ord::get_db_block]
+
+# A clock gate whose registers spread along the block gets one copy for every
+# 50 um of their span, each copy driving the registers of its own stretch.
+# The gated trees then stay local, which cuts the insertion delay and the
+# clock path that registers on different branches do not share.
+set span_per_gate 50.0
+set dbu [$block getDbUnitsPerMicron]
+set copies 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $iterm $x $y]
+        }
+    }
+    set sinks [lsort -integer -index 1 $sinks]
+    set span [expr {double([lindex $sinks end 1] - [lindex $sinks 0 1]) / $dbu}]
+    set parts [expr {int(ceil($span / $span_per_gate))}]
+    if {$parts < 2 || [llength $sinks] < 32} {
+        continue
+    }
+
+    set per_part [expr {int(ceil(double([llength $sinks]) / $parts))}]
+    for {set part 0} {$part < $parts} {incr part} {
+        set group [lrange $sinks [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]]
+        if {[llength $group] == 0} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach sink $group {
+            set sum_x [expr {$sum_x + [lindex $sink 1]}]
+            set sum_y [expr {$sum_y + [lindex $sink 2]}]
+        }
+        set gate $inst
+        if {$part > 0} {
+            set gate [odb::dbInst_create $block $master "[$inst getName]_part$part"]
+            set net [odb::dbNet_create $block "[$gated getName]_part$part"]
+            $net setSigType CLOCK
+            foreach pin {CLK ENA SE} {
+                [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            [$gate findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
+        }
+        $gate setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+        $gate setPlacementStatus PLACED
+    }
+}
+utl::info FLW 176 "$copies clock gate copies added"
+detailed_placement
 
 # The tree builder would give the register files a macro tree of their own,
 # clocked well before the flops. They are hung on the register tree after.
 set ::fms_macro_clocks {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }

@@ -12,6 +12,7 @@ if {![string match 3_* $::env(CHECK_ODB)]} {
 }
 read_sdc $::env(PROJECT_DIR)/flow/sdc/cottonwood_fms.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1
