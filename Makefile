@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 all: bench
 
-# Test command of the README: lock, design, bench and mutants
+# Lock, design and bench while working
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
@@ -16,8 +16,9 @@ mutants:
 # CI, in three parts that .ci/run starts
 PLACED_GP := build/orfs/results/asap7/cottonwood_fms/base/3_3_place_gp.odb
 
+# Test command of the README: lock, design, bench, coverage and mutants
 ci-test: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 6 --out build/signoff/ci_test
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_test
 
 ci-flow:
 	$(MAKE) ci-place

@@ -68,6 +68,54 @@ figure through them is an estimate.
      -
      - not run
      - not recorded
+   * - place_4
+     - detailed placement on the macro row, gate and check passed
+     - +25.3 ps
+     - 0
+     - -15.9 ps
+     -
+     - not run
+     - 13,981 um2, 54%
+   * - groute_2
+     - global route of place_4, five rounds
+     -
+     -
+     -
+     - 6,377
+     - not run
+     - 13,981 um2, 54%
+   * - groute_3
+     - the same with M6 and M7 derated by 10%
+     -
+     -
+     -
+     - 1,420
+     - not run
+     - 13,981 um2, 54%
+   * - cts_2, cts_3
+     - clock tree of place_4, stopped (register-file clock leaves)
+     -
+     -
+     - -154 ps, -4.9 ns
+     -
+     - not run
+     -
+   * - cts_4
+     - clock tree of place_4 with 22,033 hold buffers
+     - -21.0 ps
+     - -21.0 ps
+     - -44.4 ps
+     - 4,510 after 3 rounds
+     - not run
+     - 16,425 um2, 63.5%
+   * - cts_5
+     - clock tree of place_4, gates split by place
+     - -0.5 ps
+     - -0.5 ps
+     - +6.4 ps
+     -
+     - not run
+     - 15,997 um2, 61.8%
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -76,5 +124,7 @@ with their pin edge in yellow, scan flops in blue, logic in grey, buffers in
 green, clock gates in orange, tap columns in black, ports as black marks on
 the die edge. It is drawn by ``make -f flow/flow.mk flow-picture``.
 
-The global route of place_3 is recorded in ``groute_1.rst``. Nothing here
-has been run through clock tree synthesis, detailed routing or sign-off.
+The global routes of place_3 and place_4 are recorded in ``groute_1.rst``
+and ``groute_2.rst``, the clock trees in ``cts_1.rst`` and ``cts_2.rst``.
+From cts_1 on, hold is at the fast corner after repair, with placement
+parasitics and clock wires at M5's resistance.

@@ -15,3 +15,31 @@ set_routing_layers -clock M4-M7
 # left after ten rounds is a few hundredths of a percent of the demand,
 # which the detailed router clears.
 set ::env(GLOBAL_ROUTE_ARGS) "-congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose"
+
+# The tree's root nets come with a double-spacing rule. Where they pass the
+# crowded bank groups, FastRoute drops it one net at a time and starts its
+# overflow rounds again for each, so the rule is taken off beforehand.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
+
+# With overflow left for the detailed router, each incremental global route
+# after a repair runs its overflow rounds again (over 25 minutes here), so
+# repair waits for the routed database and its extracted parasitics.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# With repair left to the routed database and power recovery off, the
+# flow's incremental global routes have nothing to route. They are skipped,
+# since they take no -allow_congestion and would stop on the overflow that
+# the first route was allowed to leave.
+if {[info procs fms_global_route] eq ""} {
+    rename global_route fms_global_route
+    proc global_route {args} {
+        if {"-start_incremental" in $args || "-end_incremental" in $args} {
+            return
+        }
+        fms_global_route {*}$args
+    }
+}
