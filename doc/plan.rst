@@ -196,7 +196,20 @@ and the registered pready.
 
 Clock gates (ICGx1 with its test enable on ``test_mode``), synchronizers and
 SRAMs sit behind wrappers. The SRAM clock pins hang on the register tree of
-``clk``, not on a macro tree of their own.
+``clk``, not on a macro tree of their own. Each macro gets a buffer beside
+its clock pins, fed from the tree's net into an early clock gate nearby, so
+that the macros are clocked somewhat ahead of the registers. The write data
+then meets the macros' 50 ps hold, and the read data (about 200 ps from
+clock to output) still arrives after the bank read register's hold.
+
+Before the tree is built, a clock gate whose registers span more than 50 um
+is split into copies, one for each 50 um stretch and placed at its centre.
+Several gates (the crossbar's return and write registers, the packer's
+output) each clock over 1,000 registers across the whole block, and one
+gated tree over the block added about 200 ps of insertion delay, and with it
+the clock path that registers on different branches do not share. Hold
+repair needed half the buffers once the gated trees were local (run
+cts_2 in the run records).
 
 Configuration crosses from ``pclk`` to ``clk`` by a request/acknowledge
 handshake with held data, and core status crosses back the same way. Each

@@ -63,4 +63,5 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_pre.tcl
+export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/drt_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/layer_rc.tcl

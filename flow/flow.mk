@@ -45,7 +45,7 @@ FLOW_STAGES := \
 	2=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,outline.tcl regions.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl fastroute.tcl)) \
 	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl supplies.tcl)) \
 	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl)) \
-	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl)) \
+	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl)) \
 	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl))
 
 .PHONY: flow-stamp flow-stamp-record
@@ -114,8 +114,10 @@ GROUTE_ITERATIONS ?= 5
 flow-groute:
 	GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) $(call flow_run,$(FLOW_DIR)/scripts/groute.tcl,$(FLOW_ODB),groute)
 
+FLOW_PICTURE ?= $(FLOW_PROJECT)/runs/placed.png
+
 flow-picture:
-	CHECK_ODB=$(FLOW_ODB) RESULTS_DIR=$(FLOW_RESULTS) PICTURE=$(FLOW_PROJECT)/runs/placed.png \
+	CHECK_ODB=$(FLOW_ODB) RESULTS_DIR=$(FLOW_RESULTS) PICTURE=$(FLOW_PICTURE) \
 		openroad -no_init -threads $(FLOW_THREADS) -python -exit $(FLOW_DIR)/scripts/layout_picture.py
 
 flow-clean:

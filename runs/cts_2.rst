@@ -97,3 +97,10 @@ Figures of cts_5, the tree taken on to routing:
 On the flow's SDC and the same estimate, cts_5 has setup -0.5 ps and hold
 +6.4 ps. The register files are now clocked 16 to 117 ps ahead of the
 registers, as intended.
+
+On global-route parasitics cts_5 showed -499.6 ps at a copy of a
+scoreboard allocate gate: the copies load each enable net anew, and the
+tree step repairs no slew, so one AO21x2 drove ten gate copies across the
+block with a 1,288 ps slew. cts_6 repairs slew and capacitance before
+timing (``repair_design``, 79 buffers on 32 nets) and is otherwise cts_5:
+setup +0.2 ps, hold +10.0 ps, 11,891 hold buffers.

@@ -110,8 +110,11 @@ read_sdc $::env(FMS_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Scan shift paths between branches of the gated tree need more hold
-# buffers than the default cap of 20% of the instances allows.
+# The copies of the clock gates load their enable nets anew, so slew and
+# capacitance are repaired ahead of timing. Scan shift paths between
+# branches of the gated tree need more hold buffers than the default cap of
+# 20% of the instances allows.
+repair_design_helper
 repair_timing_helper -max_buffer_percent 35
 detailed_placement
 global_connect

@@ -43,3 +43,7 @@ if {[info procs fms_global_route] eq ""} {
         fms_global_route {*}$args
     }
 }
+
+# The kit has no antenna rules, and the repair's own reroute drops the
+# global routes when overflow is left.
+set ::env(SKIP_ANTENNA_REPAIR) 1
