@@ -118,12 +118,12 @@ figure through them is an estimate.
      - 15,997 um2, 61.8%
    * - cts_6
      - cts_5 with slew repaired before timing
-     - +0.2 ps
-     - 0
-     - +10.0 ps
+     - -0.2 ps
+     - -0.2 ps
+     - +6.4 ps
      -
      - not run
-     - 15,861 um2, 61.3%
+     - 16,013 um2, 61.9%
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 

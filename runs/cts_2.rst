@@ -103,4 +103,6 @@ scoreboard allocate gate: the copies load each enable net anew, and the
 tree step repairs no slew, so one AO21x2 drove ten gate copies across the
 block with a 1,288 ps slew. cts_6 repairs slew and capacitance before
 timing (``repair_design``, 79 buffers on 32 nets) and is otherwise cts_5:
-setup +0.2 ps, hold +10.0 ps, 11,891 hold buffers.
+setup +0.2 ps and hold +10.0 ps in the repair, 11,891 hold buffers, and on
+the flow's SDC afterwards setup -0.2 ps and hold +6.4 ps, with the same
+clock figures as cts_5 and 61.9% utilization (11,004 um2 of cells).
