@@ -90,3 +90,38 @@ Physical boundary
 Supplies enter on the M9 straps. M8 and M9 carry power only, and signals use
 M2 to M7. The SRAM timing and IR figures rest on abstract macro models and
 are estimates.
+
+Hand-off views
+--------------
+
+``make views`` writes the block's views from the final database to
+``build/views/``. Each timing view is written in an OpenROAD session with
+one corner loaded, since with both loaded the fast view would carry the slow
+clock-to-output and hide hold misses at the top. The Liberty is written from
+the functional SDC without its ``set_driving_cell``, which would otherwise
+be counted into every arc.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``cottonwood_fms.gds``
+     - the layout with the macros merged
+   * - ``cottonwood_fms.lef``
+     - abstract with the pins and obstructions, supplies on M9
+   * - ``cottonwood_fms_slow.lib``, ``cottonwood_fms_fast.lib``
+     - timing models at the slow and fast corners, from the extracted
+       parasitics
+   * - ``cottonwood_fms.v``
+     - netlist without fill, tap or decap cells
+   * - ``cottonwood_fms.spef``
+     - parasitics extracted by the flow
+   * - ``cottonwood_fms_func.sdc``, ``cottonwood_fms_shift.sdc``
+     - the constraints of each mode, written out so that they need none of
+       the project's scripts
+
+``make views-check`` reads the LEF and both Liberty files back and fails if
+the cell, a port or the clock pin is missing, or if the fast view is not
+faster. The Liberty carries the SDC's 5% derate, so a top must not derate
+the block's arcs again.

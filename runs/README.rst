@@ -124,6 +124,15 @@ figure through them is an estimate.
      -
      - not run
      - 16,013 um2, 61.9%
+   * - route_1
+     - global route of cts_6 (overflow allowed), detailed route through
+       round 11 of 12
+     - -196.6 ps (global route)
+     - -12.6 ns (global route)
+     - -83.2 ps (global route)
+     - 2,929
+     - 2,893 router markers after round 11
+     - 16,013 um2, 61.9% before routing
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -135,4 +144,5 @@ the die edge. It is drawn by ``make -f flow/flow.mk flow-picture``.
 The global routes of place_3 and place_4 are recorded in ``groute_1.rst``
 and ``groute_2.rst``, the clock trees in ``cts_1.rst`` and ``cts_2.rst``.
 From cts_1 on, hold is at the fast corner after repair, with placement
-parasitics and clock wires at M5's resistance.
+parasitics and clock wires at M5's resistance. The first route is recorded
+in ``route_1.rst``.
