@@ -265,6 +265,15 @@ M2, M4 and M6 in full under them (about 1,300, 975 and 730 tracks in 47 um),
 three times the capacity of the stacked columns, so the placement of the
 lanes no longer decides routability.
 
+The first route of the row (route_1) still overflowed over the macro next
+to each lane region, bank 2's low half and bank 5's high half. The placer
+had filled the lane regions up to the north edge, and that logic reached
+the bank channels across the macro's back, on M6 alone. The lane regions
+now carry a placement blockage over the height of the macro row, with
+their rows cut, so the lanes sit under the row and enter each channel from
+its mouth, where M3, M5 and M7 run north. This gives up 1,160 um2 (two
+gaps of 17.2 x 33.6 um), 5.5% of the core outside the macros.
+
 Power is a mesh on M8 and M9, with the M9 straps as the block's supply
 pins. M5 straps (a pair every 5.4 um) reach down to the M1 and M2 followpins
 and up to M8 through stacked vias at each crossing, which take only a small

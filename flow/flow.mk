@@ -46,6 +46,7 @@ FLOW_STAGES := \
 	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl supplies.tcl)) \
 	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl)) \
 	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl)) \
+	5_3+5_route=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,eco.tcl)) \
 	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl))
 
 .PHONY: flow-stamp flow-stamp-record
@@ -99,7 +100,8 @@ check-floorplan-bad:
 		RUN_SCRIPT=$(FLOW_PROJECT)/tests/cases/floorplan_bad.tcl RUN_LOG_NAME_STEM=floorplan_bad run
 	! $(FLOW_ORFS) CHECK_ODB=$(FLOW_ODB) CHECK_DB=$(FLOW_WORK)/floorplan_bad.odb \
 		RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad run
-	for failure in "has its pins facing west" "is on the north edge" "does not follow its predecessor"; do \
+	for failure in "has its pins facing west" "is on the north edge" "does not follow its predecessor" \
+		"has no placement blockage"; do \
 		grep -q "FAIL: .*$$failure" $(FLOW_LOGS)/check_floorplan_bad.log || { echo "missed: $$failure"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: the check failed on the damaged database, as it must"

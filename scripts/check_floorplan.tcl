@@ -180,6 +180,25 @@ if {$lowest - $bottom < 40.0} {
     fail "the band under the macros is [format %.2f [expr {$lowest - $bottom}]] um"
 }
 
+# Lane gaps: a placement blockage over the macro row
+set blockages {}
+foreach blockage [$block getBlockages] {
+    lappend blockages [box_um [$blockage getBBox]]
+}
+foreach name {lanes03 lanes47} {
+    lassign [dict get $regions $name] g0 g1
+    set covered 0
+    foreach box $blockages {
+        lassign $box b0 b1 b2 b3
+        if {$b0 <= $g0 + 0.01 && $b2 >= $g1 - 0.01 && $b1 <= $lowest + 0.01 && $b3 >= $top - 0.01} {
+            set covered 1
+        }
+    }
+    if {!$covered} {
+        fail "the lane gap $name has no placement blockage over the macro row"
+    }
+}
+
 # Once the cells are legal, none may lie in a keep-out either
 if {[string match 3_5* [file tail $database]] || [string match 3_place* [file tail $database]]} {
     set keeps {}
@@ -187,6 +206,7 @@ if {[string match 3_5* [file tail $database]] || [string match 3_place* [file ta
         lassign [box_um [$inst getBBox]] x0 y0 x1 y1
         lappend keeps [list [expr {$x0 - $halo_x}] [expr {$y0 - $halo_y}] [expr {$x1 + $halo_x}] [expr {$y1 + $halo_y}]]
     }
+    lappend keeps {*}$blockages
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] isBlock]} {
             continue

@@ -1,6 +1,6 @@
 # Detailed routing
 
-# The global route leaves overflow for this step. Twelve rounds bound the
-# run time, and whatever the router leaves stands in its report and in
-# sign-off's routing check.
-set ::env(DETAILED_ROUTE_END_ITERATION) 12
+# Twenty rounds bound the run time. The router stops earlier once it is
+# clean, and whatever it leaves stands in its report and in sign-off's
+# routing check.
+set ::env(DETAILED_ROUTE_END_ITERATION) 20

@@ -25,22 +25,28 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-# With overflow left for the detailed router, each incremental global route
-# after a repair runs its overflow rounds again (over 25 minutes here), so
-# repair waits for the routed database and its extracted parasitics.
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
-
-# With repair left to the routed database and power recovery off, the
-# flow's incremental global routes have nothing to route. They are skipped,
-# since they take no -allow_congestion and would stop on the overflow that
-# the first route was allowed to leave.
+# Repair follows on global-route parasitics, since route_1 without it left
+# a register's output at 432 ps of slew. The incremental routes after each
+# repair take the stock 50 overflow rounds and stop on overflow, which here
+# took over 25 minutes, so they get two rounds and may leave overflow for
+# the detailed router too.
 if {[info procs fms_global_route] eq ""} {
     rename global_route fms_global_route
     proc global_route {args} {
         if {"-start_incremental" in $args || "-end_incremental" in $args} {
-            return
+            lappend args -allow_congestion -congestion_iterations 2
         }
         fms_global_route {*}$args
+    }
+}
+
+# Hold repair on global-route parasitics stopped gaining after about 2,000
+# rounds (TNS -3.9 ns, with area still rising), so its rounds are capped and
+# the rest is left to the repair on the routed database.
+if {[info procs fms_repair_timing_helper] eq ""} {
+    rename repair_timing_helper fms_repair_timing_helper
+    proc repair_timing_helper {args} {
+        fms_repair_timing_helper -max_iterations 1500 {*}$args
     }
 }
 

@@ -1,6 +1,6 @@
 # Damaged copy of a placed database for scripts/check_floorplan.tcl: bank 0
 # turned to R0, one blend pin moved to the north edge, chain 3 cut after its
-# tenth flop. The check must report all three.
+# tenth flop, the lane gaps' blockages removed. The check must report all four.
 
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -29,5 +29,9 @@ while {[gets $listing line] >= 0} {
     }
 }
 close $listing
+
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
 
 write_db $::env(BAD_DB)
