@@ -64,5 +64,4 @@ export MAX_ROUTING_LAYER = M7
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/scripts/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/drt_pre.tcl
-export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/scripts/eco.tcl
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/scripts/layer_rc.tcl

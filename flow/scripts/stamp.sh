@@ -3,7 +3,7 @@
 # its inputs, or of an earlier stage's, changes. Dates are not compared, since
 # a fresh checkout makes every source newer than a kept result.
 #
-# stamp.sh WORK_DIR RESULTS_DIR PREFIX=FILE,FILE... PREFIX+PREFIX=FILE,...
+# stamp.sh WORK_DIR RESULTS_DIR PREFIX=FILE,FILE... PREFIX=FILE,...
 # With STAMP_RECORD=1 the stamps are written for the results as they stand.
 set -eu
 work=$1
@@ -39,9 +39,7 @@ for spec in "$@"; do
     if [ -z "$first_done" ]; then
         rm -rf "${results:?}"/* "$work/objects"
     fi
-    for name in $(echo "$prefix" | tr '+' ' '); do
-        rm -f "$results/${name}"_* "$results/${name}".*
-    done
+    rm -f "$results/${prefix}"_* "$results/${prefix}".*
     echo "$chain" > "$stamp"
     first_done=1
 done
