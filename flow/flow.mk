@@ -116,9 +116,10 @@ flow-groute:
 	GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) $(call flow_run,$(FLOW_DIR)/scripts/groute.tcl,$(FLOW_ODB),groute)
 
 FLOW_PICTURE ?= $(FLOW_PROJECT)/runs/placed.png
+FLOW_MARKERS ?=
 
 flow-picture:
-	CHECK_ODB=$(FLOW_ODB) RESULTS_DIR=$(FLOW_RESULTS) PICTURE=$(FLOW_PICTURE) \
+	CHECK_ODB=$(FLOW_ODB) RESULTS_DIR=$(FLOW_RESULTS) PICTURE=$(FLOW_PICTURE) MARKERS=$(FLOW_MARKERS) \
 		openroad -no_init -threads $(FLOW_THREADS) -python -exit $(FLOW_DIR)/scripts/layout_picture.py
 
 flow-clean:

@@ -41,12 +41,13 @@ if {[info procs fms_global_route] eq ""} {
 }
 
 # Hold repair on global-route parasitics stopped gaining after about 2,000
-# rounds (TNS -3.9 ns, with area still rising), so its rounds are capped and
-# the rest is left to the repair on the routed database.
+# passes (TNS -3.9 ns at 2.5% more area) and went on without end, and
+# neither -max_passes nor -max_iterations bounded it. Only setup is repaired
+# here, and hold stands as the tree left it.
 if {[info procs fms_repair_timing_helper] eq ""} {
     rename repair_timing_helper fms_repair_timing_helper
     proc repair_timing_helper {args} {
-        fms_repair_timing_helper -max_iterations 1500 {*}$args
+        fms_repair_timing_helper -setup {*}$args
     }
 }
 

@@ -1,5 +1,6 @@
 # Picture of a placed database: cells by kind, macros with their pin edge, ports
 import os
+import re
 import struct
 import sys
 import zlib
@@ -25,6 +26,7 @@ colours = {
     "macro": (150, 40, 40),
     "macro pins": (250, 210, 40),
     "port": (0, 0, 0),
+    "marker": (220, 0, 0),
 }
 
 
@@ -52,6 +54,8 @@ for inst in block.getInsts():
         edge = box.xMin() if pin.xMin() < (box.xMin() + box.xMax()) / 2 else box.xMax() - 800
         paint(edge, box.yMin(), edge + 800, box.yMax(), colours["macro pins"])
         continue
+    if name.startswith("FILLER"):
+        continue
     if name.startswith(("SDF", "DFF")):
         kind = "flop"
     elif name.startswith("ICG"):
@@ -70,6 +74,17 @@ for bterm in block.getBTerms():
     for bpin in bterm.getBPins():
         for shape in bpin.getBoxes():
             paint(shape.xMin() - 300, shape.yMin() - 300, shape.xMax() + 300, shape.yMax() + 300, colours["port"])
+
+# Optional markers from a congestion or DRC report, in red
+markers = os.environ.get("MARKERS", "")
+if markers:
+    units = block.getDbUnitsPerMicron()
+    with open(markers) as report:
+        boxes = re.findall(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)", report.read())
+    for box in boxes:
+        x0, y0, x1, y1 = (float(value) * units for value in box)
+        paint(x0 - 150, y0 - 150, x1 + 150, y1 + 150, colours["marker"])
+    print(f"{len(boxes)} markers from {markers}")
 
 rows = b"".join(b"\x00" + bytes(pixels[row * width * 3:(row + 1) * width * 3]) for row in range(height))
 
