@@ -133,6 +133,40 @@ figure through them is an estimate.
      - 2,929
      - 2,893 router markers after round 11
      - 16,013 um2, 61.9% before routing
+   * - place_5
+     - detailed placement with the lane gaps blocked over the macro row,
+       gate and check passed
+     - +24.5 ps
+     - 0
+     - -15.2 ps
+     -
+     - not run
+     - 53.9%
+   * - cts_7
+     - clock tree of place_5 (7,235 hold buffers)
+     - -15.2 ps
+     - -37.7 ps
+     - -12.3 ps
+     -
+     - not run
+     - not recorded
+   * - groute_4
+     - global route of cts_7, 30 rounds (diagnostic)
+     - -211.5 ps
+     - -256 ps
+     -
+     - 835
+     - not run
+     -
+   * - route_2
+     - global route of cts_7 with setup repair, detailed route of six
+       rounds, final database and GDS
+     - -35.1 ps (extracted)
+     - -350 ps (extracted)
+     - -60.7 ps (extracted, no hold repair after the tree)
+     - 1,041
+     - 1,919 router markers after round 6
+     - 62.0%
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -145,4 +179,5 @@ The global routes of place_3 and place_4 are recorded in ``groute_1.rst``
 and ``groute_2.rst``, the clock trees in ``cts_1.rst`` and ``cts_2.rst``.
 From cts_1 on, hold is at the fast corner after repair, with placement
 parasitics and clock wires at M5's resistance. The first route is recorded
-in ``route_1.rst``.
+in ``route_1.rst``, the second, with the lane gaps blocked, in
+``route_2.rst``.

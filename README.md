@@ -9,14 +9,15 @@ rewrites the fragment mask, at one pixel per lane per cycle on eight lanes.
 It is one flat block in ASAP7 at 1.0 GHz, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed block, 324 x 83 um, macro row along the north edge](runs/placed.png)
+![Routed block, 324 x 83 um, router markers in red](runs/routed.png)
 
-The block is **not signed off**. It is placed on its macro-row floorplan,
-its clock tree meets setup and hold on placement parasitics, and the first
-routed database is being built: global route leaves an overflow of 2,929,
-and the detailed router had 2,893 markers after its eleventh round, at the
-two bank macros next to the lane regions. `make signoff` has not yet run to
-a verdict, so no figure below comes from a full sign-off run.
+The block is **not signed off**. Its first full sign-off run (`signoff run
+signoff/cottonwood_fms.toml --record`, on the database of route_2, built from
+commit 05923ac) ended SIGNOFF FAIL: 21 checks passed, and routing, DRC, LVS, slack,
+clocks, electrical and IR drop failed. The misses are listed in
+`signoff/pending` with their figures, and runs/signoff.csv holds the run's
+figures. The pending list was written after that run, so no run has yet
+read it.
 
 ## Targets and results
 
@@ -25,23 +26,23 @@ a verdict, so no figure below comes from a full sign-off run.
 | throughput, workload with non-conflicting tiles | at least 1 pixel per lane per cycle | 1.000 | bench `workload` (signoff goal), commit 93cc0da |
 | lane-to-bank-to-lane read | at most 7 cycles, equal at every bank | 6 at all 32 lane and bank pairs (spread 0); half of the loop inferred, see the verification plan | bench `latency` (signoff goal), commit 93cc0da |
 | tile hazard check against 16 tiles | one cycle | one cycle by construction (registered tag match), exercised by bench `scoreboard` | bench, commit 93cc0da |
-| cells | about 50,000 (ceiling 100,000) | 53,323 synthesized at LANES = 8 (50,074 without buffers and ties); 71,915 after the clock tree | runs/synth_1.rst, signoff `size` and `placement` on the tree's database |
-| utilization | 52% at the start | 54.0% placed, 61.9% after the clock tree and its 11,891 hold buffers | scripts/implementation_figures.tcl, runs/cts_2.rst |
-| SLVT share | at most 25% of cells | 0.95% after the clock tree | scripts/implementation_figures.tcl |
-| clock skew and insertion at the registers and SRAM clock pins | | registers 359 to 460 ps at SS (skew 101 ps), SRAMs 344 to 367 ps, estimated from placement | scripts/implementation_figures.tcl, runs/cts_2.rst |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -0.2 ps after the tree (placement parasitics); -196.6 ps on global-route parasitics, at the scoreboard's allocate clock gates | runs/cts_2.rst, runs/route_1.rst |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +6.4 ps after the tree; -83.2 ps on global-route parasitics (2,158 endpoints) | runs/cts_2.rst, runs/route_1.rst |
-| global route | no overflow | 2,929 (M6 over bank 2's and bank 5's macros) | runs/route_1.rst |
-| detailed route | no violation | 2,893 markers after round 11 of 12 | runs/route_1.rst |
-| static IR drop | 3% per rail, 2.5 mW per macro | not run (needs the routed database) | open |
-| DRC and LVS | clean | not run (needs the GDS) | open |
-| equivalence and RTL match | proved | pass on the clock tree's netlist | `signoff --only equiv,rtl` on 4_cts.odb |
-| gate-level bench | passes on both netlists | pass on the synthesized and the clock tree's netlist | `signoff --only gatesim` on 4_cts.odb |
-| structure and crossings | clean or listed | pass, with the listed constant and unread pins and the crossing schemes | `signoff --only structure,crossings` on 4_cts.odb |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 19 of 20 in the default draw; survivors explained in the verification plan | `make ci-test` |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | `make ci-test` |
+| cells | about 50,000 (ceiling 100,000) | 53,305 synthesized at LANES = 8 (50,056 logic cells); 72,988 placed after routing | signoff `size` and `placement`, commit 05923ac |
+| utilization | 52% at the start | 53.9% placed (place_5); 62.0% final | signoff `placement`, commit 05923ac; runs/route_2.rst |
+| SLVT share | at most 25% of cells | 0.94% (685 of 72,988) on the final database | `make figures`, commit 05923ac |
+| clock skew and insertion at the registers and SRAM clock pins | | registers 295 to 522 ps at SS (skew 227 ps), SRAMs 340 to 398 ps, final database | `make figures`, commit 05923ac |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -55.2 ps (27 of 29,621 endpoints, all from rst_n); +0.18 ps on global-route parasitics | signoff `slack`, commit 05923ac |
+| hold at FF, 8 ps uncertainty | slack at least 0 | -62.1 ps, 1,952 endpoints (no hold repair after the tree) | signoff `slack`, commit 05923ac |
+| global route | no overflow | 1,041 (a wall through bank 2's low macro) | runs/route_2.rst |
+| detailed route | no violation | 1,919 router markers after round 6 of 6; 698 shorts | runs/route_2.rst, signoff `routing`, commit 05923ac |
+| static IR drop | 3% per rail, 2.5 mW per macro | 8.7% VDD, 4.5% VSS | signoff `ir`, commit 05923ac |
+| DRC and LVS | clean | DRC 247 deck markers, LVS 178 shorts, at the route's hot spots | signoff `drc`, `lvs`, commit 05923ac |
+| equivalence and RTL match | proved | pass on the synthesized and final netlists | signoff `equiv`, `rtl`, commit 05923ac |
+| gate-level bench | passes on both netlists | pass on the synthesized and final netlists | signoff `gatesim`, commit 05923ac |
+| structure and crossings | clean or listed | pass | signoff `structure`, `crossings`, commit 05923ac |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 95% | signoff `mutants`, commit 05923ac |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | signoff `coverage`, commit 05923ac |
 | four-state reset (own check) | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state` |
-| scan chains (own check) | every chain shifts a pattern through | pass on the clock tree's database (8 chains, up to 1,979 flops) | `make scan-flush` |
+| scan chains (own check) | every chain shifts a pattern through | pass on the final database (8 chains, up to 1,979 flops) | `make scan-flush`, commit 05923ac |
 | floorplan and scan targets (own check) | as the plan | pass on the placed database | `make check-floorplan`, CI |
 
 SRAM timing and IR figures rest on the macros' abstract models (a typical
@@ -60,18 +61,19 @@ the project's own checks.
 
 Open, in the order they block sign-off:
 
-- Routing. The lanes' wiring to the pin channels of bank 2 and bank 5 runs
-  over the macro beside each channel, where M6 is the only east-west layer.
-  Global route overflows there and the detailed router does not clear it
-  (runs/route_1.rst). The floorplan needs another change there.
-- Timing after routing: the scoreboard's allocate clock gates miss setup
-  (-196.6 ps on global-route parasitics) and about 2,000 hold endpoints
-  fail at the fast corner. Repair after routing has not been scripted yet.
-- The full `signoff` run in both modes (timing, electrical, power, IR drop,
-  DRC, LVS), `signoff/pending`, the route record's final figures, and the
-  hand-off views from a routed database.
-- RTL freeze. It waits for the first full sign-off run, since that run may
-  still call for an RTL change (the allocate enables).
+- Routing. With the lane gaps blocked, global overflow fell from 2,929 to
+  1,041, but about 2,970 nets still cross bank 2, where the plan counted on
+  600 for the crossbar. The router's shorts there make the routing, DRC and
+  LVS misses (runs/route_2.rst). The lanes and crossbar need to be gathered
+  between their bank groups, or the outline revised before freeze.
+- Hold. Repair on global-route parasitics did not end, so hold is left as
+  the tree made it. A repair on the routed database ran in a trial up to
+  its detailed route (runs/route_2.rst) and is not in the flow yet.
+- Slew and clock slew after routing, the rst_n and presetn input buffers,
+  port skew at bank 4, and the supply grid (IR drop 8.7%).
+- `make views`, `make four-state` and `make checks-bad` have not been run on this database; `make figures` and `make scan-flush` passed on it.
+- RTL freeze is not declared. The first full sign-off run called for no RTL
+  change, but the routing change above may reach the crossbar.
 
 ## Layout of the repository
 
