@@ -271,18 +271,26 @@ had filled the lane regions up to the north edge, and that logic reached
 the bank channels across the macro's back, on M6 alone. The lane regions
 now carry a placement blockage over the height of the macro row, with
 their rows cut, so the lanes sit under the row and enter each channel from
-its mouth, where M3, M5 and M7 run north. This gives up 1,160 um2 (two
-gaps of 17.2 x 33.6 um), 5.5% of the core outside the macros.
+its mouth, where M3, M5 and M7 run north. Global overflow then stood in a
+wall one cell wide through bank 2's low macro (route_2), where the lane
+logic of the west half crosses under the row. Each lane region is now 29%
+of the width left beside the macros (21.7 um) and the west and east strips
+are 28% and 14%, so that banks 0-1 and 6-7 stand further out from the
+middle of the lanes. The two blockages take 1,460 um2 (21.7 x 33.6 um
+each), 7.0% of the core outside the macros.
 
 Power is a mesh on M8 and M9, with the M9 straps as the block's supply
 pins. M5 straps (a pair every 5.4 um) reach down to the M1 and M2 followpins
-and up to M8 through stacked vias at each crossing, which take only a small
-M6 pad each. M7 straps every 21.6 um join M8 as well. The macros' supply pins
-are M4 bars across their width, so each macro gets M5 straps of its own every
-2.7 um, at least three of each rail across its 8.26 um of bars. M4 and M6
-carry no straps, since they hold the east-west signal wiring. Signals stay on
-M2 to M7. Each macro row's bottom edge is snapped to the M4 track pitch, so
-that the macro pins lie on tracks.
+and up to M8 through stacked vias at each crossing. Each such stack leaves an
+M6 pad, and with the full M8 width in cuts the pads closed about a fifth of
+the M6 tracks under the row. So the stacks carry six rows of cuts (a pad of
+0.44 um), and the M8 straps come every 9.72 um to make up the cuts. M7
+straps every 21.6 um join M8 as well, and the M9 straps stand 21.6 um apart.
+The macros' supply pins are M4 bars across their width, so each macro gets
+M5 straps of its own every 2.7 um, at least three of each rail across its
+8.26 um of bars. M4 and M6 carry no straps, since they hold the east-west
+signal wiring. Signals stay on M2 to M7. Each macro row's bottom edge is
+snapped to the M4 track pitch, so that the macro pins lie on tracks.
 
 Cell flavours: LVT for flops, clock buffers and logic, SLVT only where repair
 needs it (at most 25% of cells), RVT where leakage recovery allows.

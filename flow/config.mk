@@ -46,10 +46,13 @@ export PDN_TCL = $(PROJECT_DIR)/flow/scripts/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
-export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/supplies.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/reset_buffers.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/supplies.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
+# Slew grows after routing, so repair aims below the limit: route_2 left 636
+# pins over 320 ps at SS that placement parasitics had passed.
+export SLEW_MARGIN = 20
 
 # Clock tree: the register files join the register tree after it is built,
 # and the port budgets are read again from the built tree before repair

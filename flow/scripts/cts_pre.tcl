@@ -33,12 +33,21 @@ foreach inst [$block getInsts] {
         continue
     }
 
-    set per_part [expr {int(ceil(double([llength $sinks]) / $parts))}]
-    for {set part 0} {$part < $parts} {incr part} {
-        set group [lrange $sinks [expr {$part * $per_part}] [expr {($part + 1) * $per_part - 1}]]
-        if {[llength $group] == 0} {
-            continue
+    # Greedy groups along x, each at most one span wide. Equal counts
+    # left a group of seven scoreboard registers spread over 130 um, whose
+    # leaf broke the clock slew limit.
+    set groups {}
+    set group {}
+    foreach sink $sinks {
+        if {[llength $group] > 0 && ([lindex $sink 1] - [lindex $group 0 1]) > $span_per_gate * $dbu} {
+            lappend groups $group
+            set group {}
         }
+        lappend group $sink
+    }
+    lappend groups $group
+    for {set part 0} {$part < [llength $groups]} {incr part} {
+        set group [lindex $groups $part]
         set sum_x 0
         set sum_y 0
         foreach sink $group {

@@ -11,14 +11,19 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 19.44 -offset 0.3
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 9.72 -offset 0.3
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 6.0
 
 # The stacks through V6 and V8 need wider cut pitches than pdngen's default,
 # or they break the via spacing rules of the kit's deck.
+# A full stack from M5 to M8 leaves an M6 pad as tall as the M8 strap, and
+# those pads, every 2.7 um along each strap, closed a fifth of the M6 tracks
+# under the bank groups, where the crossbar runs east to west. Six rows of
+# cuts keep the pads to about 0.45 um, and twice as many M8 straps make up
+# the cuts.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -35,4 +40,4 @@ define_pdn_grid -name macros -macro -cells $macro_cells -voltage_domains CORE \
     -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.9
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_rows 6

@@ -24,16 +24,17 @@ proc pair_width {} {
     return [expr {2 * $::fms_macro_width + $::fms_channel}]
 }
 
-# The width left beside the macros goes 34% to the west strip, 23% to each
-# lane region and 20% to the east strip.
+# The width left beside the macros goes 28% to the west strip, 29% to each
+# lane region and 14% to the east strip. Wider lane regions move the bank
+# groups away from the middle of the lane logic, where most wires cross.
 proc fms_regions {} {
     lassign [core_box] left bottom right top
     set group [expr {2 * [pair_width] + $::fms_back_gap}]
     set centre [expr {$::fms_macro_width + 2 * $::fms_centre_gap}]
     set rest [expr {$right - $left - 4 * $group - $centre}]
-    set widths [list west [expr {0.34 * $rest}] banks01 $group lanes03 [expr {0.23 * $rest}] \
-        banks23 $group centre $centre banks45 $group lanes47 [expr {0.23 * $rest}] \
-        banks67 $group east [expr {0.20 * $rest}]]
+    set widths [list west [expr {0.28 * $rest}] banks01 $group lanes03 [expr {0.29 * $rest}] \
+        banks23 $group centre $centre banks45 $group lanes47 [expr {0.29 * $rest}] \
+        banks67 $group east [expr {0.14 * $rest}]]
     set regions {}
     set x $left
     foreach {name width} $widths {
