@@ -45,7 +45,7 @@ FLOW_STAGES := \
 	2=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,outline.tcl regions.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl fastroute.tcl)) \
 	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl reset_buffers.tcl supplies.tcl)) \
 	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl)) \
-	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl route_eco.tcl)) \
+	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl)) \
 	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl))
 
 .PHONY: flow-stamp flow-stamp-record
@@ -56,7 +56,7 @@ flow-stamp-record:
 	STAMP_RECORD=1 sh $(FLOW_SCRIPTS)/stamp.sh $(FLOW_WORK) $(FLOW_RESULTS) $(FLOW_STAGES)
 
 .PHONY: flow-synth ci-place flow-place flow-gate check-floorplan check-floorplan-bad \
-	flow-report flow-groute flow-picture flow-clean flow-cts flow-grt flow-route flow-eco flow-final
+	flow-report flow-groute flow-picture flow-clean flow-cts flow-grt flow-route flow-final
 
 flow-synth: flow-stamp
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)" synth
@@ -86,16 +86,7 @@ flow-grt: flow-cts
 flow-route: flow-cts
 	$(FLOW_ORFS) route
 
-# Repair on the routed database, once: its result replaces the filled one
-FLOW_ECO := $(FLOW_RESULTS)/5_4_eco.odb
-
-flow-eco: flow-route
-	if [ ! -f $(FLOW_ECO) ]; then \
-		$(call flow_run,$(FLOW_DIR)/scripts/route_eco.tcl,5_3_fillcell.odb,route_eco) && \
-		test -f $(FLOW_ECO) && cp $(FLOW_ECO) $(FLOW_RESULTS)/5_3_fillcell.odb; \
-	fi
-
-flow-final: flow-eco
+flow-final: flow-route
 	$(FLOW_ORFS) finish
 
 FLOW_ODB ?= 3_place.odb
