@@ -167,6 +167,16 @@ figure through them is an estimate.
      - 1,041
      - 1,919 router markers after round 6
      - 62.0%
+   * - route_3
+     - supply grid with short M6 pads, wider lane regions, reset input
+       buffers; global route with setup repair, six rounds of detailed
+       route, final database and GDS
+     - -37.9 ps (extracted)
+     - -237 ps (extracted)
+     - -88.7 ps (extracted, no hold repair after the tree)
+     - 342
+     - 417 router markers after round 6
+     - 62%
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -180,4 +190,6 @@ and ``groute_2.rst``, the clock trees in ``cts_1.rst`` and ``cts_2.rst``.
 From cts_1 on, hold is at the fast corner after repair, with placement
 parasitics and clock wires at M5's resistance. The first route is recorded
 in ``route_1.rst``, the second, with the lane gaps blocked, in
-``route_2.rst``.
+``route_2.rst``, and the third, with the revised supply grid, in
+``route_3.rst`` with its three global-route variants. The RTL freeze is
+recorded in ``freeze.rst``.

@@ -9,15 +9,22 @@ rewrites the fragment mask, at one pixel per lane per cycle on eight lanes.
 It is one flat block in ASAP7 at 1.0 GHz, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed block, 324 x 83 um, router markers in red](runs/routed.png)
+![Routed block of route_3, 324 x 83 um, router markers in red](runs/routed.png)
 
-The block is **not signed off**. Its first full sign-off run (`signoff run
-signoff/cottonwood_fms.toml --record`, on the database of route_2, built from
-commit 05923ac) ended SIGNOFF FAIL: 21 checks passed, and routing, DRC, LVS, slack,
-clocks, electrical and IR drop failed. The misses are listed in
-`signoff/pending` with their figures, and runs/signoff.csv holds the run's
-figures. The pending list was written after that run, so no run has yet
-read it.
+The block is **not signed off**. Its latest full sign-off run (`signoff run
+signoff/cottonwood_fms.toml --record`, on the database of route_3, built
+from commit 7920fc8) ended SIGNOFF FAIL: 21 checks passed, IR drop passed
+(the run failed it only for its stale pending row, since removed), and
+routing, DRC, LVS, slack, clocks and electrical stay open. The misses are
+listed in `signoff/pending` with their figures, and runs/signoff.csv holds
+the run's figures. The first full run, on route_2 (commit 05923ac), is
+compared with it in runs/route_3.rst.
+
+RTL freeze: the RTL is frozen at commit 4c1e897 with LANES = 8. At freeze
+the outline is a die of 323.838 x 82.620 um (26,755.5 um2) and a core of
+321.678 x 80.460 um (25,882.2 um2), which the synthesized cells with scan
+flops and the macros fill to 52%. The final database of route_3 holds
+73,254 cells (runs/freeze.rst).
 
 ## Targets and results
 
@@ -26,23 +33,23 @@ read it.
 | throughput, workload with non-conflicting tiles | at least 1 pixel per lane per cycle | 1.000 | bench `workload` (signoff goal), commit 93cc0da |
 | lane-to-bank-to-lane read | at most 7 cycles, equal at every bank | 6 at all 32 lane and bank pairs (spread 0); half of the loop inferred, see the verification plan | bench `latency` (signoff goal), commit 93cc0da |
 | tile hazard check against 16 tiles | one cycle | one cycle by construction (registered tag match), exercised by bench `scoreboard` | bench, commit 93cc0da |
-| cells | about 50,000 (ceiling 100,000) | 53,305 synthesized at LANES = 8 (50,056 logic cells); 72,988 placed after routing | signoff `size` and `placement`, commit 05923ac |
-| utilization | 52% at the start | 53.9% placed (place_5); 62.0% final | signoff `placement`, commit 05923ac; runs/route_2.rst |
-| SLVT share | at most 25% of cells | 0.94% (685 of 72,988) on the final database | `make figures`, commit 05923ac |
-| clock skew and insertion at the registers and SRAM clock pins | | registers 295 to 522 ps at SS (skew 227 ps), SRAMs 340 to 398 ps, final database | `make figures`, commit 05923ac |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -55.2 ps (27 of 29,621 endpoints, all from rst_n); +0.18 ps on global-route parasitics | signoff `slack`, commit 05923ac |
-| hold at FF, 8 ps uncertainty | slack at least 0 | -62.1 ps, 1,952 endpoints (no hold repair after the tree) | signoff `slack`, commit 05923ac |
-| global route | no overflow | 1,041 (a wall through bank 2's low macro) | runs/route_2.rst |
-| detailed route | no violation | 1,919 router markers after round 6 of 6; 698 shorts | runs/route_2.rst, signoff `routing`, commit 05923ac |
-| static IR drop | 3% per rail, 2.5 mW per macro | 8.7% VDD, 4.5% VSS | signoff `ir`, commit 05923ac |
-| DRC and LVS | clean | DRC 247 deck markers, LVS 178 shorts, at the route's hot spots | signoff `drc`, `lvs`, commit 05923ac |
-| equivalence and RTL match | proved | pass on the synthesized and final netlists | signoff `equiv`, `rtl`, commit 05923ac |
-| gate-level bench | passes on both netlists | pass on the synthesized and final netlists | signoff `gatesim`, commit 05923ac |
-| structure and crossings | clean or listed | pass | signoff `structure`, `crossings`, commit 05923ac |
-| mutants | 85% of 30, 70% of 20 in control | 90% and 95% | signoff `mutants`, commit 05923ac |
-| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | signoff `coverage`, commit 05923ac |
-| four-state reset (own check) | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state` |
-| scan chains (own check) | every chain shifts a pattern through | pass on the final database (8 chains, up to 1,979 flops) | `make scan-flush`, commit 05923ac |
+| cells | about 50,000 (ceiling 100,000) | 53,305 synthesized at LANES = 8 (50,056 logic cells); 73,254 on the final database | signoff `size`, `make figures`, commit 7920fc8 |
+| utilization | 52% at the start | 53.9% placed, 61.8% final (route_3) | `make figures`, commit 7920fc8 |
+| SLVT share | at most 25% of cells | 1.03% (758 of 73,254) on the final database | `make figures`, commit 7920fc8 |
+| clock skew and insertion at the registers and SRAM clock pins | | registers 337 to 516 ps at SS (skew 179 ps), SRAMs 321 to 394 ps, final database | `make figures`, commit 7920fc8 |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -61.8 ps (15 of 29,585 endpoints, all from rst_n); +0.23 ps on global-route parasitics | signoff `slack`, commit 7920fc8 |
+| hold at FF, 8 ps uncertainty | slack at least 0 | -88.7 ps, 2,061 endpoints (no hold repair after routing) | signoff `slack`, commit 7920fc8 |
+| global route | no overflow | 342 (at bank 2's low macro) | runs/route_3.rst |
+| detailed route | no violation | 417 router markers after round 6 of 6; 150 shorts | runs/route_3.rst, signoff `routing`, commit 7920fc8 |
+| static IR drop | 3% per rail, 2.5 mW per macro | 2.32% VDD, 2.37% VSS | signoff `ir`, commit 7920fc8 |
+| DRC and LVS | clean | DRC 9 deck markers, LVS 62 shorts, at the route's hot spot | signoff `drc`, `lvs`, commit 7920fc8 |
+| equivalence and RTL match | proved | pass on the synthesized and final netlists | signoff `equiv`, `rtl`, commit 7920fc8 |
+| gate-level bench | passes on both netlists | pass on the synthesized and final netlists | signoff `gatesim`, commit 7920fc8 |
+| structure and crossings | clean or listed | pass | signoff `structure`, `crossings`, commit 7920fc8 |
+| mutants | 85% of 30, 70% of 20 in control | 90% and 95% | signoff `mutants`, commit 7920fc8 |
+| coverage | 90% of lines and branches | 100% of lines, 99.5% of branches | signoff `coverage`, commit 7920fc8 |
+| four-state reset (own check) | no control output unknown after reset | pass on the RTL and the synthesized netlist | `make four-state`, commit 7920fc8 |
+| scan chains (own check) | every chain shifts a pattern through | pass on the final database (8 chains, up to 1,979 flops) | `make scan-flush`, commit 7920fc8 |
 | floorplan and scan targets (own check) | as the plan | pass on the placed database | `make check-floorplan`, CI |
 
 SRAM timing and IR figures rest on the macros' abstract models (a typical
@@ -61,19 +68,23 @@ the project's own checks.
 
 Open, in the order they block sign-off:
 
-- Routing. With the lane gaps blocked, global overflow fell from 2,929 to
-  1,041, but about 2,970 nets still cross bank 2, where the plan counted on
-  600 for the crossbar. The router's shorts there make the routing, DRC and
-  LVS misses (runs/route_2.rst). The lanes and crossbar need to be gathered
-  between their bank groups, or the outline revised before freeze.
-- Hold. Repair on global-route parasitics did not end, so hold is left as
-  the tree made it. A repair on the routed database ran in a trial up to
-  its detailed route (runs/route_2.rst) and is not in the flow yet.
-- Slew and clock slew after routing, the rst_n and presetn input buffers,
-  port skew at bank 4, and the supply grid (IR drop 8.7%).
-- `make views`, `make four-state` and `make checks-bad` have not been run on this database; `make figures` and `make scan-flush` passed on it.
-- RTL freeze is not declared. The first full sign-off run called for no RTL
-  change, but the routing change above may reach the crossbar.
+- Routing. The revised supply grid and wider lane regions took global
+  overflow from 1,041 to 342 and the router's markers from 1,919 to 417,
+  but the rest still sits at bank 2's low macro, where the west half's lane
+  logic crosses under the macro row (runs/route_3.rst). Its shorts make the
+  routing, DRC and LVS misses.
+- Hold. Hold is repaired after the tree only, and the tree of route_3 left
+  more to repair than route_2's. Repair on global-route parasitics did not
+  end (runs/route_2.rst), and the repair stage on the routed database
+  crashed in its detailed route (runs/route_3.rst), so it is not in the
+  flow.
+- Reset ports. The flow's SDC holds rst_n and presetn inactive by case
+  analysis, so the flow never times the func-mode paths from them, and
+  sign-off finds setup and recovery misses there.
+- Slew after routing (93 pins at SS) and port skew at the scoreboard's
+  done_tile register (58 ps against 50).
+- `make views` has not been run on this database. `make four-state`,
+  `make scan-flush`, `make figures` and `make checks-bad` passed on it.
 
 ## Layout of the repository
 
