@@ -83,8 +83,10 @@ Open, in the order they block sign-off:
   sign-off finds setup and recovery misses there.
 - Slew after routing (93 pins at SS) and port skew at the scoreboard's
   done_tile register (58 ps against 50).
-- `make views` has not been run on this database. `make four-state`,
-  `make scan-flush`, `make figures` and `make checks-bad` passed on it.
+- The hand-off views of route_3 (`make views`, each corner's Liberty in a
+  session of its own) are written and checked, but come from a database
+  that is not signed off. `make four-state`, `make scan-flush`,
+  `make figures` and `make checks-bad` passed on it.
 
 ## Layout of the repository
 
