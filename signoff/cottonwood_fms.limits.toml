@@ -102,3 +102,8 @@ max = 7
 figure = "read_latency_spread_cycles"
 value = "bench_read_latency_max_cycles - bench_read_latency_min_cycles"
 max = 0
+
+# Outline fixed at RTL freeze: a 4:1 core at 52% utilization, die 323.838 x 82.620 um
+[[goal]]
+figure = "die_area_um2"
+max = 26756

@@ -1,13 +1,9 @@
-# Outline: a 4:1 core at 52% utilization of the synthesized cells and macros
+# Outline: the frozen 4:1 core, and its utilization by the synthesized cells and macros
 
 source $::env(PROJECT_DIR)/flow/scripts/wrappers.tcl
 set wrappers [read_wrappers $::env(RESULTS_DIR)/wrappers.txt]
 set db [ord::get_db]
 set block [ord::get_db_block]
-set utilization 0.52
-set aspect 4.0
-set row 0.270
-set site 0.054
 set margin 1.08
 
 proc footprint {master} {
@@ -34,9 +30,11 @@ foreach inst [$block getInsts] {
     set scan_area [expr {$scan_area + $area}]
 }
 
-set core_area [expr {($scan_area + $macro_area) / $utilization}]
-set height [expr {ceil(sqrt($core_area / $aspect) / $row) * $row}]
-set width [expr {ceil($core_area / $height / $site) * $site}]
+# The outline was sized at the RTL freeze for 52% utilization and is now
+# fixed, so that later netlists of the same RTL keep the floorplan.
+set width 321.678
+set height 80.460
+set utilization [expr {($scan_area + $macro_area) / ($width * $height)}]
 set die_width [expr {$width + 2 * $margin}]
 set die_height [expr {$height + 2 * $margin}]
 set ::env(DIE_AREA) "0 0 $die_width $die_height"
