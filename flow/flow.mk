@@ -43,9 +43,9 @@ FLOW_STAGES := \
 	1=$(call flow_list,$(FLOW_DIR)/config.mk $(FLOW_DIR)/dont_use.mk $(FLOW_FILE_LIST) $(FLOW_RTL) $(FLOW_SDC) \
 		$(FLOW_SCRIPTS)/synth_wrappers.tcl $(FLOW_SCRIPTS)/wrappers.tcl) \
 	2=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,outline.tcl regions.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl fastroute.tcl)) \
-	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl reset_buffers.tcl supplies.tcl)) \
+	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl reset_buffers.tcl reset_place.tcl supplies.tcl)) \
 	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl)) \
-	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl)) \
+	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl route_eco.tcl reset_place.tcl)) \
 	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl))
 
 .PHONY: flow-stamp flow-stamp-record
@@ -56,7 +56,7 @@ flow-stamp-record:
 	STAMP_RECORD=1 sh $(FLOW_SCRIPTS)/stamp.sh $(FLOW_WORK) $(FLOW_RESULTS) $(FLOW_STAGES)
 
 .PHONY: flow-synth ci-place flow-place flow-gate check-floorplan check-floorplan-bad \
-	flow-report flow-groute flow-picture flow-clean flow-cts flow-grt flow-route flow-final
+	flow-report flow-groute flow-picture flow-clean flow-cts flow-grt flow-route flow-eco flow-final
 
 flow-synth: flow-stamp
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)" synth
@@ -86,7 +86,19 @@ flow-grt: flow-cts
 flow-route: flow-cts
 	$(FLOW_ORFS) route
 
-flow-final: flow-route
+# Repair on extracted parasitics, then global and detailed route again. The
+# result takes the place of the routed database that the finish stage reads.
+FLOW_ECO := $(FLOW_RESULTS)/5_4_eco.odb
+
+$(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
+
+flow-eco: flow-route
+	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile $(FLOW_ECO)
+
+flow-final: flow-eco
 	$(FLOW_ORFS) finish
 
 FLOW_ODB ?= 3_place.odb

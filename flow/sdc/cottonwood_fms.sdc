@@ -29,14 +29,64 @@ if {$fms_mode eq "func"} {
     set_case_analysis 1 [get_ports test_mode]
 }
 
-# Both resets are held inactive while the tester shifts. In the flow, where
-# test_mode is free, this also hides the test-mode reset bypass, which would
-# otherwise put every reset port on paths to the readies and to each flop.
-if {$fms_mode ne "func"} {
-    # Core reset inactive, see above
+# Both resets are held inactive while the tester shifts
+if {$fms_mode eq "shift"} {
     set_case_analysis 1 [get_ports rst_n]
-    # APB reset inactive, see above
     set_case_analysis 1 [get_ports presetn]
+}
+
+# With test_mode free, each reset synchronizer's bypass mux would put the
+# reset ports on paths to every flop and ready. The flow disables only the
+# arcs from the reset side of those muxes, found as the first gates that
+# the reset ports and test_mode both drive through buffers. Paths from the
+# ports still end at those pins, as in func mode, where test_mode is 0.
+proc fms_buffer_tree {port} {
+    set nets [get_nets $port]
+    set tree $nets
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach pin [get_pins -quiet -of_objects $nets -filter "direction==input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                lappend next {*}[get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+            }
+        }
+        set nets $next
+        lappend tree {*}$nets
+    }
+    return $tree
+}
+if {$fms_mode eq "flow"} {
+    set test_nets [fms_buffer_tree test_mode]
+    set test_cells [dict create]
+    foreach cell [get_cells -quiet -of_objects [get_pins -quiet -of_objects $test_nets -filter "direction==input"]] {
+        dict set test_cells [get_full_name $cell] 1
+    }
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    foreach port {rst_n presetn} {
+        set nets [fms_buffer_tree $port]
+        while {[llength $nets] > 0} {
+            set next {}
+            foreach pin [get_pins -quiet -of_objects $nets -filter "direction==input"] {
+                set cell [get_cells -of_objects $pin]
+                if {[dict exists $registers [get_full_name $cell]]} {
+                    continue
+                }
+                set output [get_pins -of_objects $cell -filter "direction==output"]
+                if {[dict exists $test_cells [get_full_name $cell]]} {
+                    # Test-mode reset bypass
+                    set_disable_timing -from [get_property $pin lib_pin_name] \
+                        -to [get_property $output lib_pin_name] $cell
+                } else {
+                    lappend next {*}[get_nets -quiet -of_objects $output]
+                }
+            }
+            set nets $next
+        }
+    }
 }
 
 # Drivers and loads
