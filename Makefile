@@ -31,9 +31,10 @@ cases:
 	$(PYTHON) model/gen_cases.py --check
 
 # The whole level from a clean checkout: the flow to GDS, the project's own
-# checks on the result, then every check of signoff
+# checks and the hand-off views with their check, then every check of signoff
 signoff: flow-final
 	$(MAKE) own-checks
+	$(MAKE) views
 	signoff run $(SIGNOFF_CONFIG) -j 8
 
 own-checks:
@@ -49,4 +50,5 @@ model:
 
 -include flow/flow.mk
 -include flow/views.mk
+-include flow/tables.mk
 -include scripts/checks.mk

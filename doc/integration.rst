@@ -5,7 +5,8 @@ One instance of Cottonwood-FMS sits in each of the 32 render backends,
 between the depth unit on its north edge and the blend unit on its south
 edge, with the shader export arriving from the west and the APB from the
 east. These notes give the rules that the neighbours must follow and what the
-block delivers at its boundary.
+block delivers at its boundary. The ports and registers themselves are
+specified in the interface document.
 
 Stream rules
 ------------
@@ -38,48 +39,59 @@ rule the merged colors do not depend on the blend unit's latency. At most 16
 tiles can be held, so a backend that keeps more tiles open than that stalls
 its own depth stream.
 
-Resets
-------
+Reset and configuration
+-----------------------
 
-The core reset ``rst_n`` drops every pass and group in flight, and the block
-takes the next depth and shaded groups as row 0 of a new pass. The interfaces
-carry no row number, so the depth unit, the shader export and the blend unit
-must restart their streams at a pass boundary together with it, and the blend
-unit must forget the dones that it still owes. A core reset must last at
-least 4 clk cycles, and an APB reset at least 3 pclk cycles.
+Both resets are active low and assert asynchronously, but the logic behind
+them clears on clock edges, so ``clk`` and ``pclk`` must run while they are
+low. Bring-up is:
 
-After either reset the APB side sends the configuration to the core again.
-The readies stay low until the core has it, which takes about six pclk cycles
-after the later of the two resets ends. An APB reset alone returns
-CLEAR_VALUE to 0 and sends that value to the core in mid-traffic, so software
-must write CLEAR_VALUE again before it relies on a different clear color.
+1. Hold ``rst_n`` low for at least 4 clk cycles and ``presetn`` low for at
+   least 3 pclk cycles, with both clocks running.
+2. Release both. The APB side then sends the configuration to the core, and
+   ``depth_ready`` and ``shade_ready`` stay low until the core has it, which
+   takes about six pclk cycles after the later of the two resets ends.
+   STATUS.CORE_READY reads 1 from then on.
+3. If tiles must clear to a value other than 0, write CLEAR_VALUE and wait
+   for STATUS.CONFIG_BUSY to read 0 before the first pass is sent. Tiles
+   allocated after that use the new value for every row, and tiles already
+   held keep theirs.
+4. Start the depth, shader and blend streams, each at a pass boundary.
 
-Software
---------
+A core reset alone drops every pass and group in flight, and the block takes
+the next depth and shaded groups as row 0 of a new pass. The interfaces carry
+no row number, so the depth unit, the shader export and the blend unit must
+restart their streams at a pass boundary together with it, and the blend
+unit must forget the dones that it still owes. Dones sampled during the core
+reset are ignored. The core asks for its configuration again after the reset,
+so software need not rewrite it.
 
-To change the clear color, write CLEAR_VALUE and wait for STATUS.CONFIG_BUSY
-to read 0. Tiles allocated after that use the new value for every row, and
-tiles already held keep theirs. Reads of ERROR and OCCUPANCY while the core is
-in reset complete with ``apb_pslverr``.
+An APB reset alone returns CLEAR_VALUE to 0 and sends that value to the core
+in mid-traffic, so software must write CLEAR_VALUE again before it relies on
+a different clear color. Reads of ERROR and OCCUPANCY while the core is in
+reset complete with ``apb_pslverr``.
 
-Physical boundary
------------------
+Clocks and port timing
+----------------------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to it. The
+specification's budgets at the block's edge are:
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - ports
-     - timing budget outside the block
+     - budget outside the block
    * - north, west part
      - depth_*
-     - 400 ps
+     - 400 ps, input and output
    * - north, centre
      - clk, rst_n
      -
    * - west
      - shade_*
-     - 550 ps
+     - 550 ps, input and output
    * - south
      - blend_*, done_* at the west end
      - 400 ps, done 450 ps
@@ -87,9 +99,459 @@ Physical boundary
      - pclk, presetn, apb_*, scan_*, test_mode
      - 5 ns on pclk, 5 ns in scan shift
 
-Supplies enter on the M9 straps. M8 and M9 carry power only, and signals use
-M2 to M7. The SRAM timing and IR figures rest on abstract macro models and
-are estimates.
+The budgets count from the mean clock arrival at the block's registers, not
+from its clock pin. The registers see the clock the block's insertion delay
+after the pin, so the top must balance its clock tree to the block's
+registers. The Liberty views carry that delay as clock tree path arcs on
+``clk`` and ``pclk`` for the top's clock tree, and every other arc counts
+from the pin. Measured from the pin, the inputs therefore need a long hold
+time and the outputs show a long clock to output, and both are absorbed by
+the insertion delay once the top is balanced.
+
+For example, on route_3 ``shade_valid`` has a setup time of 4 ps at the slow
+corner and the mean arrival of ``clk`` is 394 ps. With the top balanced, the
+shader's data may reach the pin up to 1,000 - 394 - 4 = 602 ps after the
+shader's own clock edge, which covers its 550 ps budget. Its hold time of
+231 ps at the pin is met as soon as the data changes no earlier than
+394 - 231 = 163 ps before that edge, and a register changes its output
+only after its edge.
+
+Each view is timed with the functional constraints on the extracted
+parasitics and carries the constraints' 5% derate, so a top must not derate
+the block's arcs again.
+
+.. begin generated: port timing
+
+These tables are generated by ``make port-tables``
+(``flow/scripts/port_tables.tcl``) from the hand-off views of route_3
+(commit 7920fc8), and rewritten with the views rather than edited by hand.
+Setup and hold are the worst over a bus's bits and both edges, counted from
+the rising edge at the ``clk`` or ``pclk`` pin. No port path starts or ends
+at a register file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - input
+     - clock
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - ``depth_mask[31:0]``
+     - clk
+     - -21
+     - 220
+     - -63
+     - 170
+   * - ``depth_tile[11:0]``
+     - clk
+     - -7
+     - 221
+     - -54
+     - 173
+   * - ``depth_valid``
+     - clk
+     - -35
+     - 197
+     - -60
+     - 169
+   * - ``shade_color[255:0]``
+     - clk
+     - -122
+     - 243
+     - -109
+     - 177
+   * - ``shade_coverage[31:0]``
+     - clk
+     - -146
+     - 240
+     - -118
+     - 176
+   * - ``shade_valid``
+     - clk
+     - 4
+     - 231
+     - -26
+     - 178
+   * - ``blend_ready``
+     - clk
+     - 147
+     - 230
+     - 67
+     - 206
+   * - ``done_tile[11:0]``
+     - clk
+     - -229
+     - 282
+     - -200
+     - 238
+   * - ``done_valid``
+     - clk
+     - -164
+     - 219
+     - -168
+     - 203
+   * - ``apb_paddr[11:2]``
+     - pclk
+     - 425
+     - 13
+     - 227
+     - 22
+   * - ``apb_psel``
+     - pclk
+     - 365
+     - -11
+     - 198
+     - 10
+   * - ``apb_pwdata[31:0]``
+     - pclk
+     - 102
+     - 12
+     - 42
+     - 24
+   * - ``apb_pwrite``
+     - pclk
+     - 268
+     - 15
+     - 149
+     - 24
+   * - ``rst_n``
+     - clk
+     - -248
+     - 
+     - -161
+     - 
+   * - ``rst_n``
+     - pclk
+     - 23
+     - 
+     - 8
+     - 
+   * - ``presetn``
+     - pclk
+     - -39
+     - 
+     - -34
+     - 
+   * - ``scan_in[6:0]``
+     - clk
+     - -50
+     - 259
+     - -6
+     - 187
+   * - ``scan_in[7]``
+     - pclk
+     - 20
+     - 13
+     - -2
+     - 24
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - clock
+     - load (fF)
+     - clock to output, slow
+     - clock to output, fast
+   * - ``depth_ready``
+     - clk
+     - 5
+     - 701 to 702
+     - 428 to 435
+   * - ``shade_ready``
+     - clk
+     - 5
+     - 647 to 651
+     - 401 to 407
+   * - ``blend_fmask`` (40 bits)
+     - clk
+     - 5
+     - 450 to 574
+     - 277 to 348
+   * - ``blend_valid``
+     - clk
+     - 5
+     - 761 to 766
+     - 469 to 471
+   * - ``blend_values[1023:0]``
+     - clk
+     - 5
+     - 440 to 626
+     - 272 to 378
+   * - ``apb_prdata[31:0]``
+     - pclk
+     - 5
+     - 202 to 227
+     - 118 to 130
+   * - ``apb_pready``
+     - pclk
+     - 5
+     - 286 to 305
+     - 170 to 174
+   * - ``apb_pslverr``
+     - pclk
+     - 5
+     - 229 to 232
+     - 133 to 134
+   * - ``scan_out[6:0]``
+     - clk
+     - 5
+     - 531 to 718
+     - 320 to 495
+   * - ``scan_out[7]``
+     - pclk
+     - 5
+     - 258 to 264
+     - 150 to 150
+
+24 of the 64 bits of ``blend_fmask``, 2 of the 12 bits of ``apb_paddr``,
+``apb_penable``, ``scan_en``, and ``test_mode`` carry no arcs in the
+functional views.
+
+.. end generated: port timing
+
+Ports without arcs are constant or unread in functional mode. On route_3
+they are bits 0, 1 and 3 of each pixel's fragment mask, which the
+compaction always leaves at 0, the APB byte offset and ``apb_penable``,
+which the APB side does not need, and the test controls, which are held by
+case analysis.
+
+The registers behind each interface and their clock arrival are listed
+below. Sign-off holds every port register within 5% of the clock period of
+its clock's mean at each corner (50 ps on ``clk``), and the last column is
+the figure it judges.
+
+.. begin generated: clock arrival
+
+This table is generated by ``make port-tables``
+(``flow/scripts/port_tables.tcl``) from the hand-off views of route_3
+(commit 7920fc8), and rewritten with the views rather than edited by hand.
+Register arrivals are the earliest with the early derate, the mean of each
+register's early and late midpoint, and the latest with the late derate. The
+last column gives the register furthest from its clock's mean, slow / fast.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - clock
+     - registers
+     - slow, earliest
+     - slow, mean
+     - slow, latest
+     - fast, earliest
+     - fast, mean
+     - fast, latest
+     - furthest from the mean
+   * - ``clk`` pin, Liberty clock tree path
+     - ``clk``
+     - 
+     - 252
+     - 
+     - 480
+     - 159
+     - 
+     - 332
+     - 
+   * - ``pclk`` pin, Liberty clock tree path
+     - ``pclk``
+     - 
+     - 63
+     - 
+     - 91
+     - 40
+     - 
+     - 64
+     - 
+   * - every ``clk`` register
+     - ``clk``
+     - 13854
+     - 287
+     - 394
+     - 516
+     - 178
+     - 252
+     - 342
+     - 
+   * - every ``pclk`` register
+     - ``pclk``
+     - 119
+     - 83
+     - 100
+     - 115
+     - 48
+     - 63
+     - 74
+     - 
+   * - ``depth_*`` port registers
+     - ``clk``
+     - 92
+     - 330
+     - 409
+     - 451
+     - 206
+     - 262
+     - 294
+     - -40 / -32
+   * - ``shade_*`` port registers
+     - ``clk``
+     - 580
+     - 319
+     - 356
+     - 437
+     - 203
+     - 227
+     - 293
+     - -47 / -33
+   * - ``blend_*`` port registers
+     - ``clk``
+     - 1067
+     - 329
+     - 390
+     - 485
+     - 206
+     - 251
+     - 338
+     - +56 / +61
+   * - ``done_*`` port registers
+     - ``clk``
+     - 13
+     - 416
+     - 452
+     - 487
+     - 290
+     - 315
+     - 341
+     - +58 / +63
+   * - ``apb_*`` port registers
+     - ``pclk``
+     - 69
+     - 88
+     - 101
+     - 115
+     - 54
+     - 63
+     - 74
+     - +5 / +6
+
+.. end generated: clock arrival
+
+Physical boundary
+-----------------
+
+The pins sit on the edge that faces each neighbour, on M5 and M7 on the
+north and south edges and on M4 and M6 on the west and east edges, each on
+a routing track. Their order along each edge is given in the design plan,
+section Pins. Supplies enter on the M9 straps, which are the
+block's supply pins. M8 and M9 carry power only, and signals use M2 to M7.
+
+.. begin generated: supply and pins
+
+These tables are generated by ``make port-tables``
+(``flow/scripts/port_tables.tcl``) from the hand-off views of route_3
+(commit 7920fc8), and rewritten with the views rather than edited by hand.
+The block is 323.838 x 82.620 um. Strap positions are centres, measured from
+the block's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - first x (um)
+     - last x (um)
+     - pitch (um)
+     - y (um)
+   * - VSS
+     - M9
+     - 15
+     - 1.600
+     - 7.080
+     - 309.480
+     - 21.600
+     - 0.580 to 81.549
+   * - VDD
+     - M9
+     - 15
+     - 1.600
+     - 10.280
+     - 312.680
+     - 21.600
+     - 1.071 to 81.549
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - signal pins
+     - layers
+     - span along the edge (um)
+   * - north
+     - 48
+     - M5, M7
+     - 2.124 to 175.356
+   * - south
+     - 1103
+     - M5, M7
+     - 1.740 to 322.092
+   * - west
+     - 290
+     - M4, M6
+     - 1.744 to 80.892
+   * - east
+     - 101
+     - M4, M6
+     - 1.980 to 80.652
+
+.. end generated: supply and pins
+
+IR drop
+-------
+
+The block's own static drop is measured from its M9 pins at the typical
+corner, with the activity of the bench's workload run and 2.5 mW added to
+each register file, as the specification assumes. The limit is the
+specification's 3% per rail. The chip's drop up to those pins adds to the
+block's, so the chip's own limit must be shared out between its grid and
+the block, with the figure below as the block's share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - source
+   * - release
+     - to be entered from the sign-off run of the release
+     -
+     - signoff ``ir``
+   * - route_3, commit 7920fc8
+     - 2.32% (16.2 mV of 0.70 V)
+     - 2.37% (16.6 mV)
+     - signoff ``ir``, 210 mW in all
+
+Estimates from the register-file model
+--------------------------------------
+
+The register files come with a typical Liberty view and a LEF only. The
+slow and fast views of the block use that same typical view with a 10%
+derate, so the following rest on it and are estimates:
+
+- the block's IR drop, since the register files' power is the typical view's
+  together with the specification's 2.5 mW;
+- every timing path that starts or ends at a register file, at both corners,
+  which includes the read loop and the write ports inside the block;
+- the register files' clock arrival and hold margins, which the plan's clock
+  scheme sets against their 50 ps hold.
+
+The port arcs and the register arrivals in the tables above do not depend
+on it when the note under the port timing says that no port path starts or
+ends at a register file, as on route_3.
 
 Hand-off views
 --------------
@@ -123,5 +585,11 @@ be counted into every arc.
 
 ``make views-check`` reads the LEF and both Liberty files back and fails if
 the cell, a port or the clock pin is missing, or if the fast view is not
-faster. The Liberty carries the SDC's 5% derate, so a top must not derate
-the block's arcs again.
+faster.
+
+The generated tables in these notes are written from the views by
+``make port-tables``, which times the netlist on the SPEF with the
+functional SDC in one session for each corner and then reads the Liberty
+and LEF views. It takes about 45 seconds with ``make -j2``. The views do not
+record where they came from, so the run and commit are given on the command
+line, for example ``make port-tables TABLES_RUN=route_3 TABLES_COMMIT=7920fc8``.
