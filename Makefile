@@ -16,9 +16,11 @@ mutants:
 # CI, in three parts that .ci/run starts
 PLACED_GP := build/orfs/results/asap7/cottonwood_fms/base/3_3_place_gp.odb
 
-# Test command of the README: lock, design, bench, coverage and mutants
+# Test command of the README: lock, design, bench, coverage and mutants, and
+# the whole read loop measured on the RTL and on a copy with a stage more
 ci-test: cases
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 6 --out build/signoff/ci_test
+	$(MAKE) read-loop read-loop-bad
 
 ci-flow:
 	$(MAKE) ci-place

@@ -61,6 +61,7 @@
       "+test=stalls",
       "+test=hazards",
       "+test=scoreboard",
+      "+test=hazard_check",
       "+test=core_reset",
       "+test=config",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5",

@@ -6,7 +6,9 @@ model, written from the interface specification, predicts every merged group
 and every APB response, and the bench compares them as they leave the block.
 The macro simulation models report each access they see, so that the bench
 can also follow the tile store's word addresses and measure the read loop at
-every bank. Nothing in the bench names a signal inside the design.
+every bank. Nothing in the bench names a signal inside the design, except the
+read-loop probe under "Read loop", which only the project's own RTL run
+compiles.
 
 Every run ends with ``BENCH PASS`` or with ``BENCH FAIL`` and the errors
 before it. ``signoff`` builds the bench with Verilator and runs it once for
@@ -34,6 +36,9 @@ Files
      - writes ``tests/cases/merge_vectors.hex`` and checks it
    * - ``tests/cases/merge_vectors.hex``
      - 512 pixel merge vectors, read by the ``latency`` run
+   * - ``tests/cases/read_loop_extra_stage.patch``
+     - the RTL with one more register on the read return path, for
+       ``make read-loop-bad``
 
 How the bench predicts
 ----------------------
@@ -142,6 +147,12 @@ Checks
      - word addresses, order, slot choice and same-edge collisions, as
        above
      - every access
+   * - macro reads
+     - in two back-to-back passes of one tile, every row of the second pass
+       is read the same number of cycles after the write-back of its own
+       row, in every slot, because a row waits only for the previous merge
+       of that row (interface specification, "Tile slots")
+     - ``hazards`` run, each slot
 
 The status registers follow the core within about 10 pclk cycles, so a read
 within 250 ns of a change accepts any value the model held in that time.
@@ -185,10 +196,10 @@ Runs
        (R2), each in another slot; random lag and gaps on two tiles; a
        shader pause of 1 to 12 cycles before each row of a pass with the
        tile's next pass right behind, and of 4, 8 and 12 cycles in every
-       slot; random shader pauses of up to 20 cycles; 12 back-to-back
-       passes of one tile
-     - 26 us
-     - 0.44 s
+       slot, each slot first with two passes back to back; random shader
+       pauses of up to 20 cycles; 12 back-to-back passes of one tile
+     - 27 us
+     - 0.47 s
    * - ``+test=scoreboard``
      - a done while the next pass waits for shade data, then a new tile
        (R3); a tile's last done from four cycles before to four cycles
@@ -199,6 +210,14 @@ Runs
        their clearing; random traffic with late dones
      - 18 us
      - 0.29 s
+   * - ``+test=hazard_check``
+     - 16 tiles fill the slots and slot 5 is freed, then 48 passes at full
+       rate: even passes hit the least-hit slot, with a done for their own
+       tile sampled with their first group; odd passes are new tiles, with a
+       done that releases the most-hit other tile in the same cycle;
+       hazard-check figure
+     - 0.8 us
+     - 0.02 s
    * - ``+test=core_reset``
      - rst_n alone at each row of a pass with new passes presented through
        the reset (R4), a done sampled in reset; rst_n with blend_ready low
@@ -251,9 +270,9 @@ group is outstanding for 4,000 cycles while the blend unit is ready, and
 fails when a wait for the block to drain exceeds its limit. Resets start
 before the first clock edge, so no check runs on the random start state.
 The times are processor seconds for the RTL as ``signoff`` reports them,
-about 1.5 s for all runs together. On the synthesized netlist every run
-also passes, from three
-random starts and from all ones, in about 2 s a start.
+about 1.7 s for all runs together. On the synthesized and the final
+netlist every run also passes, from three random starts and from all ones
+(the ``gatesim`` check, about 2 minutes on 6 threads).
 
 Figures
 -------
@@ -272,8 +291,36 @@ Read loop
 ~~~~~~~~~
 
 The specification counts the loop from the lane request register to the
-lane capture, both included. The bench sees the macros' pins, and the
-macro models report, for every read:
+lane capture, both included. Two kinds of run measure it, and each prints
+``FIGURE read_latency_max_cycles`` and ``FIGURE read_latency_min_cycles``
+over the 32 lane and bank pairs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - part of the loop observed
+     - used by
+   * - ``make read-loop``: RTL, ``latency`` test, built with
+       ``MEASURE_READ_LOOP``
+     - the whole loop, from the lane request register through the read at
+       each bank to the lane capture
+     - the project's own check, outside ``signoff``
+   * - the bench as ``signoff`` builds it: RTL, synthesized and final
+       netlists
+     - the bank side only (read pins and read data window); the other
+       stages are taken from the plan
+     - the ``bench`` and ``gatesim`` checks and the read-loop goals
+
+Sign-off does not let its bench reach inside the design, so the whole loop
+is measured only in the project's own run, and the figures that sign-off
+judges come from the bank side.
+
+Bank side
+^^^^^^^^^
+
+The bench sees the macros' pins, and the macro models report, for every
+read:
 
 .. list-table::
    :header-rows: 1
@@ -302,8 +349,82 @@ read is therefore (E+3) - (A-1) + 1 = E - A + 5 cycles, with E - A
 observed. The bench maps each read of value bank ``b`` in row ``y`` to
 lane ``4*(b/4) + (b - y) mod 4``, keeps the minimum and maximum for each of
 the 32 lane and bank pairs, fails if a pair has no read, and prints
-``FIGURE read_latency_max_cycles`` and ``FIGURE read_latency_min_cycles``
-over all of them. On the RTL every pair gives 6 cycles.
+the two figures over all of them. On the RTL every pair gives 6 cycles.
+
+Whole loop
+^^^^^^^^^^
+
+The probe is under ```ifdef MEASURE_READ_LOOP`` in the bench, and only
+``make read-loop`` defines it. The target builds the RTL, the bench, the
+macro models and the kit's clock-gate model with Verilator and runs
+``+test=latency``. The probe takes these events from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - signal
+   * - lane request (edge R)
+     - ``u_ingress.request_new_q`` set after the edge, with ``request_slot``
+       and ``request_row``
+   * - read at bank ``b``
+     - the first edge after R at which ``u_store.g_bank[b].macro_read`` is
+       high with the request's word; the data is ``macro_data`` after it
+   * - lane capture at lane ``l`` (edge C)
+     - the first edge after which ``g_lane[l].u_lane.stored_q`` holds that
+       data
+   * - stop
+     - ``stop`` high before an edge
+
+The loop is C - R + 1 cycles for the pair of lane ``l`` and the bank that
+the row maps it to. When a request's data equals what the capture register
+already holds, no edge shows it, and the request is passed over once a
+later request of that lane is seen. A request whose loop contains a stopped
+edge is left out (the ``latency`` run never stops the pipeline). Besides
+the limits on the figures, the run fails when the whole loop differs from
+the bank-side figure, which the netlist runs depend on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make read-loop``
+     - 6 cycles at all 32 pairs from 1,092 captures (956 passed over),
+       bank side 6; BENCH PASS
+   * - ``make read-loop-bad``
+     - 7 cycles at all 32 pairs, bank side still 6; fails with
+       "read loop measured 7 to 7 cycles, the bank side infers 6 to 6"
+
+``make read-loop-bad`` copies the RTL to ``build/read_loop/bad`` and
+applies ``tests/cases/read_loop_extra_stage.patch``, which puts one more
+register between the wire stage back and the lane capture in every lane
+and merges the compare and compaction stages, so that the merge keeps its
+timing. Every merged group is still right, and 7 cycles is within the
+specification's bound, so the only check that fails is the agreement with
+the bank side. That is the design the bank-side figure alone would pass at
+6. Each target takes about 30 s, nearly all of it the Verilator build.
+Neither is part of ``make signoff``.
+
+Tile hazard check
+~~~~~~~~~~~~~~~~~
+
+The ``hazard_check`` run plans its passes so that every group can move one
+cycle after the one before it. Even passes hit the least-hit held slot whose
+tile was last sent at least three passes earlier, so that no row waits for
+its own write-back, and carry a done for their own tile, sampled in the
+cycle of the first group's transfer. The slot must stay held. Odd passes
+are new tiles and carry a done that releases another tile in the same
+cycle. The new tile must take the slot that was free before that cycle, not
+the one being released, which is then free for the next new tile.
+
+The run records the cycle of every depth group taken and every merged group
+delivered and fails if any cycle is lost between them. It checks that every
+slot had a hit and that each pass read and wrote the slot of its plan.
+``FIGURE hazard_check_cycles`` is the widest step between the last group of
+one pass and the first group of the next at either port, which is 1 when
+the tag match and the allocation take one cycle. The RTL gives 1 over 24
+hits in all 16 slots, 24 new tiles and 24 releases.
 
 Reference model and case file
 -----------------------------
@@ -337,6 +458,7 @@ Running
 
    signoff run signoff/cottonwood_fms.toml --only design,bench
    python3 model/gen_cases.py --check
+   make read-loop read-loop-bad
 
 Checks seen to fail
 -------------------
@@ -344,9 +466,9 @@ Checks seen to fail
 The bench was run against variants of the block with one fault each, from
 ``signoff run signoff/cottonwood_fms.toml --only lock,design,bench,mutants
 -j 6`` with four draws of mutants. A mutant counts as caught when a run
-fails or hangs. The first columns are the bench before the check of
-``apb_prdata`` and the 12-cycle pauses in every slot were added, the last
-two are the bench as it stands.
+fails or hangs. The first columns are the bench before the ``hazard_check``
+run and the back-to-back passes in every slot were added, the last two are
+the bench as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -364,7 +486,7 @@ two are the bench as it stands.
    * - default
      - 27
      - 19
-     - 27
+     - 28
      - 19
    * - ``--seed 2``
      - 30
@@ -372,21 +494,52 @@ two are the bench as it stands.
      - 30
      - 16
    * - ``--seed 3``
-     - 26
+     - 27
      - 19
      - 27
      - 19
    * - ``--seed 4``
      - 30
-     - 18
+     - 19
      - 30
      - 19
 
-The ``apb_prdata`` check caught a variant whose read data register loads in
+The back-to-back passes in ``hazards`` caught the default draw's mutant
+that clears slot 15's row 0 write-pending bit when row 2 lands: the next
+pass read that slot 5 cycles after each write-back instead of 3. The
+``apb_prdata`` check caught a variant whose read data register loads in
 every cycle, and the 12-cycle pauses one whose write-pending bit for row 2
 of slot 4 is set when row 3 is issued. The read-data window was also seen
 to fail on a variant that drops the read enable while the pipeline is
 stopped and relies on the macro holding its output.
+
+We also ran variants of the RTL made by hand, with the assertions in the
+RTL removed where they would have fired first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - run
+     - result
+   * - a miss may take the slot that a done releases in the same cycle
+     - ``hazard_check``
+     - "pass 1 (miss of tile a41) in slot 1, expected slot 5"
+   * - a miss waits a cycle after a done is sampled
+     - ``hazard_check``
+     - "2 cycles lost over 48 passes", and the slot errors above
+   * - the tag match one cycle later, after the done
+     - ``hazard_check``
+     - the done of a hit releases its slot, wrong merged groups, the run
+       hangs
+   * - slot 3's row 0 write-pending bit also cleared by row 0 of any
+       other slot
+     - ``hazards``
+     - "slot 3 row 0 read 1097 cycles after its write-back" and a wrong
+       merged group, from the read before the write-back
+   * - one more return stage (``make read-loop-bad``)
+     - ``latency`` with the probe
+     - "read loop measured 7 to 7 cycles, the bank side infers 6 to 6"
 
 Survivors
 ~~~~~~~~~
@@ -416,15 +569,6 @@ specification.
        ``blend_fmask`` only while ``blend_valid`` is low (seen after a core
        reset), where the specification leaves them free.
    * - default
-     - ``fms_scoreboard.sv`` line 155, bit 1 of the write address inverted
-       in the clear of slot 15's row 0 write-pending bit
-     - The bit is cleared when row 2 lands instead of row 0. Row 2 always
-       lands after row 0 of the same pass, so the bit only clears two
-       cycles late. Row 0 of the tile's next pass waits for it only when
-       that pass starts 11 or 12 cycles after the last one, inside the
-       "about 12 cycles" for which no throughput is promised. The hazard
-       and scoreboard runs show the delay and pass.
-   * - default
      - ``fms_clock_gate.sv`` line 13, a core reset no longer opens clock
        gate 7 of lane 4
      - That lane stage keeps its contents through a reset that finds its
@@ -442,15 +586,19 @@ specification.
      - It loads data behind a valid bit that stays low. Nothing at the
        ports or the macros changed in any run.
    * - ``--seed 2``, ``--seed 4``
-     - ``fms_scoreboard.sv`` line 155, the landing or the slot match stuck
-       at 1 in the clear of one write-pending bit
-     - The bit is also cleared by a write of the same row number in another
-       slot, or by the address left in the write register. A row of the
-       next pass can reach its word early only after a shader gap of three
-       or more cycles before the row, and such a gap puts every other write
-       of that row number before the row is issued. No macro access changed
-       in any run, nor in a trial with a core reset that leaves the address
-       of an unfinished pass and then that case in slot 0.
+     - ``fms_scoreboard.sv`` line 155, the slot match stuck at 1 in the
+       clear of slot 1's row 5 write-pending bit (seed 2), the landing
+       stuck at 1 in the clear of slot 15's row 4 bit (seed 4)
+     - The bit is also cleared by a write of row 5 in another slot, or by
+       the address left in the write register. A row other than row 0 of
+       the next pass is held by the rows before it in that pass unless the
+       shader pauses for three or more cycles before it, and such a pause
+       puts every other write of that row number before the row is issued.
+       For row 0 the early clear does show, and the back-to-back passes in
+       ``hazards`` catch it in every slot (see the variants above). No
+       macro access changed in any run for these two, nor in a trial with a
+       core reset that leaves the address of an unfinished pass and then
+       that case in slot 0.
    * - ``--seed 2``, ``--seed 3``
      - ``fms_scoreboard.sv`` line 140, the reset of the fresh bits lost or
        one of its bits set
@@ -480,12 +628,14 @@ specification.
 Open points
 -----------
 
-- The read loop's first stage and last two stages are inferred, as above.
-  A design with an extra register between the bank read register and the
-  lane would still measure 6.
+- In the ``signoff`` runs, and so on both netlists, the read loop's first
+  stage and last two stages are inferred. Only ``make read-loop`` on the
+  RTL measures them, and it is not part of ``make signoff``.
 - Slot numbers are checked only where the specification fixes them. Within
   four cycles of a release, and for a tile that waited for a slot, the
-  bench accepts any slot that is free.
+  bench's model accepts any slot that is free. The ``hazard_check`` run
+  checks its own plan exactly, including a release in the cycle of the
+  allocation.
 - In random traffic the bench holds back a done that would release a tile
   while a later first group of that tile may still wait in the depth input
   buffer. The directed cases in ``scoreboard`` test that race on purpose.

@@ -16,7 +16,7 @@ CHECKS_ORFS = $(MAKE) --no-print-directory -f $(CHECKS_FLOW_HOME)/Makefile \
 	FILE_LIST=$(CHECKS_PROJECT)/rtl/files.f NUM_CORES=2 \
 	RUN_SCRIPT=$(CHECKS_PROJECT)/scripts/implementation_figures.tcl
 
-.PHONY: four-state scan-flush figures checks-bad
+.PHONY: four-state scan-flush figures checks-bad read-loop read-loop-bad
 
 four-state:
 	$(CHECKS_PROJECT)/scripts/four_state_reset.sh
@@ -66,3 +66,36 @@ checks-bad:
 	grep -m1 "FAIL: SLVT share" $(CHECKS_BAD)/figures_bad.log
 
 	@echo "checks-bad: every check failed on its bad input"
+
+# Read loop from the lane request register to the lane capture, on the latency
+# run with the bench's references into the RTL, which sign-off does not allow
+READ_LOOP_WORK ?= $(CHECKS_PROJECT)/build/read_loop
+READ_LOOP_MODELS := $(addprefix $(CHECKS_PROJECT)/,tb/fms_macro_events.sv sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v)
+READ_LOOP_CELLS := $(CHECKS_FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# $(call read_loop_run,FOLDER,RTL FILES)
+define read_loop_run
+	mkdir -p $(1)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(READ_LOOP_CELLS) > $(1)/cells.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-TIMESCALEMOD -DMEASURE_READ_LOOP --top-module cottonwood_fms_tb --Mdir $(1)/obj -o bench -j 4 \
+		$(READ_LOOP_MODELS) $(1)/cells.v $(2) $(CHECKS_PROJECT)/tb/cottonwood_fms_tb.sv > $(1)/build.log 2>&1
+	cd $(CHECKS_PROJECT) && $(1)/obj/bench +test=latency +period_ns=1 > $(1)/latency.log 2>&1
+	grep -E "^(read loop|FIGURE|ERROR|BENCH)" $(1)/latency.log
+endef
+
+read-loop:
+	rm -rf $(READ_LOOP_WORK)/rtl
+	$(call read_loop_run,$(READ_LOOP_WORK)/rtl,$(addprefix $(CHECKS_PROJECT)/,$(CHECKS_RTL)))
+	grep "^BENCH" $(READ_LOOP_WORK)/rtl/latency.log | tail -n 1 | grep -qx "BENCH PASS"
+
+# The same run on a copy of the RTL with one more return stage must fail on the loop
+read-loop-bad:
+	rm -rf $(READ_LOOP_WORK)/bad
+	mkdir -p $(READ_LOOP_WORK)/bad/rtl
+	cp $(addprefix $(CHECKS_PROJECT)/,$(CHECKS_RTL)) $(READ_LOOP_WORK)/bad/rtl/
+	patch -p1 -s -d $(READ_LOOP_WORK)/bad < $(CHECKS_PROJECT)/tests/cases/read_loop_extra_stage.patch
+	$(call read_loop_run,$(READ_LOOP_WORK)/bad,$(addprefix $(READ_LOOP_WORK)/bad/,$(CHECKS_RTL)))
+	! grep -qx "BENCH PASS" $(READ_LOOP_WORK)/bad/latency.log
+	grep -m1 "read loop measured 7 to 7 cycles, the bank side infers 6 to 6" $(READ_LOOP_WORK)/bad/latency.log
+	@echo "read-loop-bad: the extra return stage was measured"

@@ -320,6 +320,9 @@ module cottonwood_fms_tb;
     int          writes_matched = 0;
     int          file_groups_checked = 0;
 
+    longint      word_write_edge [128];
+    int          word_read_gap [128];
+
     longint      read_pointer [17];
     longint      write_pointer [17];
 
@@ -386,6 +389,10 @@ module cottonwood_fms_tb;
         end
         for (int group = 0; group < RING; group++)
             group_file_check[group] = 0;
+        foreach (word_write_edge[word]) begin
+            word_write_edge[word] = -1;
+            word_read_gap[word] = -1;
+        end
         clear_history.delete();
         clear_history_ns.delete();
         clear_history.push_back(32'h0);
@@ -715,6 +722,8 @@ module cottonwood_fms_tb;
                 fail($sformatf("macro %0d writes word %0d for %s", macro, access.address, group_text(group)));
             write_pointer[macro]++;
             writes_matched++;
+            if (macro == 0)
+                word_write_edge[access.address] = edge_of(access.at_ns);
             return;
         end
 
@@ -741,6 +750,8 @@ module cottonwood_fms_tb;
             fail($sformatf("macro %0d reads word %0d for %s", macro, access.address, group_text(group)));
         read_pointer[macro] = group + 1;
         reads_matched++;
+        if (macro == 0 && word_write_edge[access.address] >= 0)
+            word_read_gap[access.address] = edge_of(access.at_ns) - int'(word_write_edge[access.address]);
 
         if (macro < 16) begin
             bank = macro / 2;
@@ -762,6 +773,147 @@ module cottonwood_fms_tb;
                && fms_macro_events::accesses[0].at_ns < $realtime - 0.25 * clk_period_ns)
             take_access(fms_macro_events::accesses.pop_front());
     endfunction
+
+`ifdef MEASURE_READ_LOOP
+    // ------------------------------------------------------------------
+    // Whole read loop, seen inside the RTL
+
+    // The sign-off bench stays at the ports and macro pins, so these references are built only for the
+    // project's own RTL run of the latency test (make read-loop).
+    localparam int LOOP_RING = 256;
+
+    wire [127:0]  loop_capture [8];
+    wire          loop_bank_read [8];
+    wire [6:0]    loop_bank_word [8];
+    wire [127:0]  loop_bank_data [8];
+
+    for (genvar k = 0; k < 8; k++) begin : g_loop_probe
+        assign loop_capture[k] = dut.g_lane[k].u_lane.stored_q;
+        assign loop_bank_read[k] = dut.u_store.g_bank[k].macro_read;
+        assign loop_bank_word[k] = dut.u_store.g_bank[k].macro_address;
+        assign loop_bank_data[k] = dut.u_store.g_bank[k].macro_data;
+    end
+
+    longint       loop_request_edge [LOOP_RING];
+    longint       loop_request_stops [LOOP_RING];
+    int           loop_request_word [LOOP_RING];
+    logic [127:0] loop_request_data [LOOP_RING * 8];
+    bit           loop_request_read [LOOP_RING * 8];
+    longint       loop_requests = 0;
+    longint       loop_next [8];
+    longint       loop_stops = 0;
+    bit           loop_read_now [8];
+    int           loop_read_word [8];
+    logic [127:0] loop_held [8];
+    int           loop_minimum [32];
+    int           loop_maximum [32];
+    int           loop_samples [32];
+    int           loop_hidden = 0;
+
+    initial begin
+        foreach (loop_next[lane])
+            loop_next[lane] = 0;
+        foreach (loop_minimum[pair]) begin
+            loop_minimum[pair] = 1000;
+            loop_maximum[pair] = -1;
+            loop_samples[pair] = 0;
+        end
+    end
+
+    // The first read of a word at a bank after a request of that word is the request's read
+    function automatic void loop_take_read(int bank, int word, logic [127:0] data);
+        int index;
+        for (longint request = loop_requests - 32 < 0 ? 0 : loop_requests - 32; request < loop_requests; request++) begin
+            index = int'(request % LOOP_RING);
+            if (loop_request_word[index] == word && !loop_request_read[index * 8 + bank]) begin
+                loop_request_data[index * 8 + bank] = data;
+                loop_request_read[index * 8 + bank] = 1;
+                return;
+            end
+        end
+    endfunction
+
+    // A capture is the edge after which the lane's capture register first holds the data that its bank
+    // returned for the request. A request whose data equals what the register already holds shows no
+    // edge, and is passed over when a later request of the lane is seen.
+    function automatic void loop_take_capture(int lane, longint at);
+        logic [127:0] now = loop_capture[lane];
+        int index;
+        int bank;
+        int pair;
+        int latency;
+
+        // No capture comes 64 running cycles after its request, so such a request was hidden
+        while (loop_next[lane] < loop_requests) begin
+            index = int'(loop_next[lane] % LOOP_RING);
+            if (at - loop_request_edge[index] - (loop_stops - loop_request_stops[index]) <= 64)
+                break;
+            loop_next[lane]++;
+            loop_hidden++;
+        end
+        if (now === loop_held[lane])
+            return;
+        for (longint request = loop_next[lane]; request < loop_requests; request++) begin
+            index = int'(request % LOOP_RING);
+            bank = bank_of(lane, loop_request_word[index] % 8);
+            if (!loop_request_read[index * 8 + bank])
+                return;
+            if (loop_request_data[index * 8 + bank] === now) begin
+                loop_hidden += int'(request - loop_next[lane]);
+                loop_next[lane] = request + 1;
+                if (loop_stops != loop_request_stops[index])
+                    return;
+                latency = int'(at - loop_request_edge[index]) + 1;
+                pair = lane * 4 + bank % 4;
+                if (latency < loop_minimum[pair])
+                    loop_minimum[pair] = latency;
+                if (latency > loop_maximum[pair])
+                    loop_maximum[pair] = latency;
+                loop_samples[pair]++;
+                return;
+            end
+        end
+    endfunction
+
+    // Read pins and stops before the edge
+    always @(posedge clk) begin
+        if (dut.stop)
+            loop_stops++;
+        for (int bank = 0; bank < 8; bank++) begin
+            loop_read_now[bank] = loop_bank_read[bank];
+            loop_read_word[bank] = int'(loop_bank_word[bank]);
+        end
+    end
+
+    // Read data, requests and captures after it
+    always @(negedge clk) begin
+        longint at;
+        int index;
+        at = longint'(edge_of($realtime - clk_period_ns / 2));
+        if (!dut.core_rst_n) begin
+            loop_requests = 0;
+            foreach (loop_next[lane])
+                loop_next[lane] = 0;
+        end else begin
+            for (int bank = 0; bank < 8; bank++)
+                if (loop_read_now[bank])
+                    loop_take_read(bank, loop_read_word[bank], loop_bank_data[bank]);
+            if (dut.u_ingress.request_new_q) begin
+                index = int'(loop_requests % LOOP_RING);
+                loop_request_edge[index] = at;
+                loop_request_stops[index] = loop_stops;
+                loop_request_word[index] = {28'd0, dut.u_ingress.request_slot, dut.u_ingress.request_row};
+                for (int bank = 0; bank < 8; bank++)
+                    loop_request_read[index * 8 + bank] = 0;
+                loop_requests++;
+            end
+            for (int lane = 0; lane < 8; lane++)
+                loop_take_capture(lane, at);
+        end
+        for (int lane = 0; lane < 8; lane++)
+            loop_held[lane] = loop_capture[lane];
+    end
+`endif
 
     // ------------------------------------------------------------------
     // Core clock: checks, model updates, then the drivers
@@ -1566,38 +1718,67 @@ module cottonwood_fms_tb;
             fail($sformatf("throughput %0.4f pixels per lane per cycle, below 1", throughput));
     endtask
 
+    function automatic void latency_span(input int minimum [32], input int maximum [32], input int samples [32],
+                                         output int low, output int high, output int missing);
+        low = 1000;
+        high = -1;
+        missing = 0;
+        for (int pair = 0; pair < pair_count; pair++)
+            if (samples[pair] == 0) begin
+                missing++;
+            end else begin
+                if (minimum[pair] < low)
+                    low = minimum[pair];
+                if (maximum[pair] > high)
+                    high = maximum[pair];
+            end
+    endfunction
+
     task automatic report_latency();
-        int low = 1000;
-        int high = -1;
+        int minimum [32];
+        int maximum [32];
+        int samples [32];
+        int low;
+        int high;
+        int missing;
         int bank_low;
         int bank_high;
-        int missing = 0;
+        string part;
+`ifdef MEASURE_READ_LOOP
+        int inferred_low;
+        int inferred_high;
+        int inferred_missing;
+        minimum = loop_minimum;
+        maximum = loop_maximum;
+        samples = loop_samples;
+        part = "from the lane request register to the lane capture";
+`else
+        minimum = latency_minimum;
+        maximum = latency_maximum;
+        samples = latency_samples;
+        part = "inferred from the bank side";
+`endif
+        latency_span(minimum, maximum, samples, low, high, missing);
         for (int pair = 0; pair < pair_count; pair++)
-            if (latency_samples[pair] == 0) begin
-                missing++;
+            if (samples[pair] == 0)
                 fail($sformatf("no read measured for lane %0d and bank %0d", pair / 4, 4 * (pair / 16) + pair % 4));
-            end else begin
-                if (latency_minimum[pair] < low)
-                    low = latency_minimum[pair];
-                if (latency_maximum[pair] > high)
-                    high = latency_maximum[pair];
-            end
         for (int bank = 0; bank < pixel_count; bank++) begin
             bank_low = 1000;
             bank_high = -1;
             for (int lane = 4 * (bank / 4); lane < 4 * (bank / 4) + 4; lane++) begin
                 int pair = lane * 4 + bank % 4;
-                if (latency_samples[pair] > 0) begin
-                    if (latency_minimum[pair] < bank_low)
-                        bank_low = latency_minimum[pair];
-                    if (latency_maximum[pair] > bank_high)
-                        bank_high = latency_maximum[pair];
+                if (samples[pair] > 0) begin
+                    if (minimum[pair] < bank_low)
+                        bank_low = minimum[pair];
+                    if (maximum[pair] > bank_high)
+                        bank_high = maximum[pair];
                 end
             end
             $display("read loop bank %0d: %0d to %0d cycles over lanes %0d-%0d", bank, bank_low, bank_high,
                      4 * (bank / 4), 4 * (bank / 4) + 3);
         end
-        $display("read loop: %0d reads and %0d writes matched to groups", reads_matched, writes_matched);
+        $display("read loop: %0d reads and %0d writes matched to groups, loop %s", reads_matched, writes_matched,
+                 part);
         if (missing == 0) begin
             $display("FIGURE read_latency_max_cycles %0d", high);
             $display("FIGURE read_latency_min_cycles %0d", low);
@@ -1606,6 +1787,15 @@ module cottonwood_fms_tb;
             fail($sformatf("read loop of %0d cycles, above 7", high));
         if (high != low)
             fail($sformatf("read loop differs between banks: %0d to %0d cycles", low, high));
+`ifdef MEASURE_READ_LOOP
+        // The netlist runs see only the bank side and add the stages of the plan, so both must agree here
+        latency_span(latency_minimum, latency_maximum, latency_samples, inferred_low, inferred_high, inferred_missing);
+        $display("read loop: %0d captures measured, %0d hidden by equal data, bank side infers %0d to %0d cycles",
+                 loop_samples.sum(), loop_hidden, inferred_low, inferred_high);
+        if (inferred_missing == 0 && (inferred_low != low || inferred_high != high))
+            fail($sformatf("read loop measured %0d to %0d cycles, the bank side infers %0d to %0d", low, high,
+                           inferred_low, inferred_high));
+`endif
     endtask
 
     task automatic run_latency();
@@ -1719,6 +1909,8 @@ module cottonwood_fms_tb;
     endtask
 
     task automatic run_hazards();
+        int write_to_read = -1;
+        done_item_t item;
         // R2: two passes of one tile, shader lag 0 to 40 cycles
         blend_mode = BLEND_ALWAYS;
         hold_all_slots();
@@ -1755,9 +1947,30 @@ module cottonwood_fms_tb;
                 wait_quiet();
             end
         // and in every slot; the 12-cycle pause outlasts the write-back, so the row after it issues with the
-        // row before it already written
+        // row before it already written. The fillers hold the other slots.
+        hold_all_slots();
         for (int slot = 0; slot < slot_count; slot++) begin
             free_slot(slot);
+
+            // Back to back behind another tile, each row of the second pass waits for the write-back of its
+            // own row only. The other tile's row 0 lands while the first pass's row 0 is pending, so a bit
+            // cleared by the wrong slot lets row 0 of the second pass read early.
+            push_pass(FILLER + 12'((slot + 1) % slot_count), 1);
+            push_pass(12'h0C9, 0);
+            push_pass(12'h0C9, 0);
+            wait_quiet();
+            item.tile = FILLER + 12'((slot + 1) % slot_count);
+            item.due = cycle + 2;
+            exact_dones.push_back(item);
+            wait_cycles(6);
+            for (int row = 0; row < row_count; row++) begin
+                if (write_to_read < 0)
+                    write_to_read = word_read_gap[8 * slot + row];
+                if (word_read_gap[8 * slot + row] != write_to_read)
+                    fail($sformatf("slot %0d row %0d read %0d cycles after its write-back, row 0 of slot 0 after %0d",
+                                   slot, row, word_read_gap[8 * slot + row], write_to_read));
+            end
+
             for (int row = 0; row < 7; row++)
                 for (int pause = 4; pause <= 12; pause += 4) begin
                     shade_pause_at = depth_count + row + 1;
@@ -1769,6 +1982,8 @@ module cottonwood_fms_tb;
             refill_slot(slot);
         end
         release_all_slots();
+        $display("hazards: back-to-back passes read each row %0d cycles after its write-back in every slot",
+                 write_to_read);
 
         // Shader pauses of up to 20 cycles inside passes of one or two tiles
         shade_pause_percent = 8;
@@ -2000,6 +2215,154 @@ module cottonwood_fms_tb;
         for (int pass = 0; pass < 40; pass++)
             push_pass(12'h0E0 + 12'(random_below(20)), 0);
         wait_quiet();
+    endtask
+
+    // First groups at full rate against tiles in every slot, with misses, and a done sampled with each first
+    // group. A hit's done is for its own tile, which keeps its count, and a miss's done releases another
+    // tile in the cycle the miss allocates, so the miss must still take the slot that was free before.
+    task automatic run_hazard_check();
+        logic [11:0] base = 12'hA00;
+        int passes = 48;
+        logic [11:0] held_tile [16];
+        bit          held [16];
+        int          last_pass [16];
+        int          hits [16];
+        logic [11:0] pass_tile [48];
+        int          pass_slot [48];
+        bit          pass_hit [48];
+        int          slot;
+        int          freed;
+        int          hit_total = 0;
+        int          miss_total = 0;
+        int          release_total = 0;
+        int          lost = 0;
+        int          widest = 0;
+        int          gap;
+        int          number;
+        longint      present;
+        longint      first;
+        longint      delivered_first;
+        done_item_t  item;
+        blend_mode = BLEND_ALWAYS;
+        auto_done = 0;
+
+        // One tile in each slot, then slot 5 freed
+        for (int index = 0; index < slot_count; index++) begin
+            held_tile[index] = base + 12'(index);
+            held[index] = 1;
+            last_pass[index] = -100;
+            hits[index] = 0;
+            push_pass(held_tile[index], 0);
+        end
+        wait_quiet();
+        for (int index = 0; index < slot_count; index++)
+            if (tile_owner[held_tile[index]] < 0 || instance_slot[tile_owner[held_tile[index]]] != index)
+                fail($sformatf("hazard check: tile %03h not in slot %0d after the fill", held_tile[index], index));
+        item.tile = held_tile[5];
+        item.due = cycle + 2;
+        exact_dones.push_back(item);
+        held[5] = 0;
+        wait_cycles(30);
+
+        // Plan: odd passes miss and release the most-hit tile, which keeps one slot free for the next miss.
+        // Even passes hit the least-hit slot not sent within three passes, so that no row waits for its
+        // own write-back.
+        wait_cycles(2);
+        present = cycle + 8;
+        depth_hold_until = present;
+        for (int pass = 0; pass < passes; pass++) begin
+            slot = -1;
+            if (pass % 2 == 1)
+                for (int index = slot_count - 1; index >= 0; index--)
+                    if (!held[index])
+                        slot = index;
+            item.due = present + 8 * pass;
+            if (slot >= 0) begin
+                held_tile[slot] = base + 12'h040 + 12'(pass);
+                held[slot] = 1;
+                last_pass[slot] = pass;
+                pass_hit[pass] = 0;
+                miss_total++;
+                freed = -1;
+                for (int index = 0; index < slot_count; index++)
+                    if (held[index] && index != slot && last_pass[index] <= pass - 4
+                        && (freed < 0 || hits[index] > hits[freed]))
+                        freed = index;
+                if (freed >= 0) begin
+                    item.tile = held_tile[freed];
+                    exact_dones.push_back(item);
+                    held[freed] = 0;
+                    release_total++;
+                end
+            end else begin
+                for (int index = 0; index < slot_count; index++)
+                    if (held[index] && last_pass[index] <= pass - 3 && (slot < 0 || hits[index] < hits[slot]))
+                        slot = index;
+                if (slot < 0) begin
+                    fail("bench: hazard check plan found no slot to hit");
+                    return;
+                end
+                hits[slot]++;
+                last_pass[slot] = pass;
+                pass_hit[pass] = 1;
+                hit_total++;
+                item.tile = held_tile[slot];
+                exact_dones.push_back(item);
+            end
+            pass_tile[pass] = held_tile[slot];
+            pass_slot[pass] = slot;
+            push_pass(held_tile[slot], 0);
+        end
+        foreach (hits[index])
+            if (hits[index] == 0)
+                fail($sformatf("bench: hazard check plan has no hit in slot %0d", index));
+
+        first = depth_count;
+        delivered_first = delivered_cycles.size();
+        wait_quiet();
+        depth_hold_until = 0;
+
+        // Every group one cycle after the one before, at the depth port and at the blend port
+        if (group_accept_cycle[ring(first)] != present + 1)
+            fail($sformatf("hazard check: first group taken at cycle %0d, expected %0d", group_accept_cycle[ring(first)],
+                           present + 1));
+        for (longint group = first + 1; group < first + 8 * passes; group++) begin
+            gap = int'(group_accept_cycle[ring(group)] - group_accept_cycle[ring(group - 1)]);
+            lost += gap - 1;
+            if (group % 8 == first % 8 && gap > widest)
+                widest = gap;
+        end
+        for (int group = 1; group < 8 * passes; group++) begin
+            gap = int'(delivered_cycles[delivered_first + group] - delivered_cycles[delivered_first + group - 1]);
+            lost += gap - 1;
+            if (group % 8 == 0 && gap > widest)
+                widest = gap;
+        end
+        if (lost != 0)
+            fail($sformatf("hazard check: %0d cycles lost over %0d passes", lost, passes));
+
+        // Each pass in its planned slot, as its reads and writes at the macros showed
+        for (int pass = 0; pass < passes; pass++) begin
+            number = group_instance[ring(first + 8 * pass)];
+            if (instance_tile[number] != pass_tile[pass] || !instance_seen[number] || instance_slot[number] != pass_slot[pass])
+                fail($sformatf("hazard check: pass %0d (%s of tile %03h) in slot %0d, expected slot %0d", pass,
+                               pass_hit[pass] ? "hit" : "miss", pass_tile[pass], instance_slot[number], pass_slot[pass]));
+        end
+        $display("hazard check: %0d passes, %0d hits over all 16 slots, %0d misses, %0d releases, %0d cycles lost",
+                 passes, hit_total, miss_total, release_total, lost);
+        $display("FIGURE hazard_check_cycles %0d", widest);
+
+        for (int index = 0; index < slot_count; index++)
+            if (held[index]) begin
+                item.tile = held_tile[index];
+                item.due = cycle + 2 + index;
+                exact_dones.push_back(item);
+            end
+        wait_cycles(40);
+        for (int index = 0; index < slot_count; index++)
+            if (tile_owner[held_tile[index]] >= 0)
+                fail($sformatf("bench: tile %03h still held after the hazard check", held_tile[index]));
+        auto_done = 1;
     endtask
 
     task automatic run_core_reset();
@@ -2380,6 +2743,7 @@ module cottonwood_fms_tb;
             "stalls":      run_stalls();
             "hazards":     run_hazards();
             "scoreboard":  run_scoreboard();
+            "hazard_check": run_hazard_check();
             "core_reset":  run_core_reset();
             "config":      run_config();
             "reset_sweep": run_reset_sweep();
