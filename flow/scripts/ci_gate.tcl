@@ -1,6 +1,7 @@
 # CI gate on a placed database: constraints, macros and supply connections
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PROJECT_DIR)/flow/scripts/read_util.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(CHECK_ODB)
@@ -17,13 +18,8 @@ proc fail {message} {
 # Constraints. Every object that the SDC names must exist, so any warning
 # while it is read fails the gate.
 set sdc $::env(CHECK_SDC)
-utl::teeStringBegin
-read_sdc $sdc
-set messages [utl::teeStringEnd]
-foreach line [split $messages "\n"] {
-    if {[regexp {\[(WARNING|ERROR) } $line]} {
-        fail "[file tail $sdc]: $line"
-    }
+foreach line [warnings_of read_sdc $sdc] {
+    fail "[file tail $sdc]: $line"
 }
 
 # Unconstrained endpoints, unclocked registers and loops. Not in shift: with

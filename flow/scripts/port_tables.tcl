@@ -2,6 +2,7 @@
 # into the integration notes
 
 source [file join [file dirname [info script]] doc_tables.tcl]
+source [file join [file dirname [info script]] read_util.tcl]
 set views $::env(TABLES_VIEWS)
 set work $::env(TABLES_WORK)
 set doc $::env(TABLES_DOC)
@@ -289,12 +290,7 @@ write_section $doc "clock arrival" $text
 # Supply straps and signal pins of the abstract
 read_lef $::env(TECH_LEF)
 read_lef $views/cottonwood_fms.lef
-set master NULL
-foreach lib [[ord::get_db] getLibs] {
-    if {[$lib findMaster cottonwood_fms] ne "NULL"} {
-        set master [$lib findMaster cottonwood_fms]
-    }
-}
+set master [block_master cottonwood_fms]
 if {$master eq "NULL"} {
     error "port_tables: no macro cottonwood_fms in cottonwood_fms.lef"
 }

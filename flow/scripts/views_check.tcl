@@ -1,5 +1,6 @@
 # Hand-off views read back: every port of the netlist in the LEF and in each Liberty
 
+source $::env(PROJECT_DIR)/flow/scripts/read_util.tcl
 set failures {}
 
 proc fail {message} {
@@ -10,12 +11,8 @@ proc fail {message} {
 
 # A warning while a view is read fails the check
 proc read_view {command path} {
-    utl::teeStringBegin
-    $command $path
-    foreach line [split [utl::teeStringEnd] "\n"] {
-        if {[regexp {\[(WARNING|ERROR) } $line]} {
-            fail "[file tail $path]: $line"
-        }
+    foreach line [warnings_of $command $path] {
+        fail "[file tail $path]: $line"
     }
 }
 
@@ -52,12 +49,7 @@ foreach clock {clk pclk} {
 read_lef $::env(TECH_LEF)
 read_view read_lef $::env(VIEWS_LEF)
 set lef [file tail $::env(VIEWS_LEF)]
-set master NULL
-foreach lib [[ord::get_db] getLibs] {
-    if {[$lib findMaster cottonwood_fms] ne "NULL"} {
-        set master [$lib findMaster cottonwood_fms]
-    }
-}
+set master [block_master cottonwood_fms]
 if {$master eq "NULL"} {
     fail "$lef: no macro cottonwood_fms"
 } else {

@@ -1,6 +1,7 @@
 # Liberty view or standalone SDC of the block, one corner and one mode a session
 
 source $::env(PLATFORM_TCL)
+source $::env(PROJECT_DIR)/flow/scripts/read_util.tcl
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 
@@ -71,13 +72,8 @@ if {[info exists ::env(VIEWS_LIBERTY)]} {
 }
 
 # Any warning while the SDC is read means a constraint matched nothing
-utl::teeStringBegin
-read_sdc $sdc
-set messages [utl::teeStringEnd]
-foreach line [split $messages "\n"] {
-    if {[regexp {\[(WARNING|ERROR) } $line]} {
-        error "views: $mode.sdc: $line"
-    }
+foreach line [warnings_of read_sdc $sdc] {
+    error "views: $mode.sdc: $line"
 }
 foreach clock {clk pclk} {
     if {[get_clocks -quiet $clock] eq ""} {
