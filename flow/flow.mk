@@ -88,6 +88,8 @@ flow-route: flow-cts
 
 # Repair on extracted parasitics, then global and detailed route again. The
 # result takes the place of the routed database that the finish stage reads.
+# It is left out of flow-final: on route_4 its second route lost the setup
+# that repair had reached and broke M2 and V1 rules of the deck.
 FLOW_ECO := $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -98,7 +100,7 @@ $(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
 flow-eco: flow-route
 	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile $(FLOW_ECO)
 
-flow-final: flow-eco
+flow-final: flow-route
 	$(FLOW_ORFS) finish
 
 FLOW_ODB ?= 3_place.odb

@@ -177,6 +177,16 @@ figure through them is an estimate.
      - 342
      - 417 router markers after round 6
      - 62%
+   * - route_4
+     - route_3's routed database through the repair stage (extraction,
+       repair, second global and detailed route of 16 rounds), final
+       database and GDS
+     - -229.8 ps (extracted)
+     - -5.6 ns (extracted)
+     - -48.1 ps (extracted, after repair and the second route)
+     - 444
+     - 134 router markers after round 16, 44,418 in sign-off's check
+     - 64.5%
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -192,4 +202,6 @@ parasitics and clock wires at M5's resistance. The first route is recorded
 in ``route_1.rst``, the second, with the lane gaps blocked, in
 ``route_2.rst``, and the third, with the revised supply grid, in
 ``route_3.rst`` with its three global-route variants. The RTL freeze is
-recorded in ``freeze.rst``.
+recorded in ``freeze.rst``. ``route_4.rst`` records where route_3's hold
+misses came from, a tree built on the extracted clock wire resistance
+(stopped at the tree stage) and the repair stage on the routed database.
