@@ -44,8 +44,9 @@ FLOW_STAGES := \
 		$(FLOW_SCRIPTS)/synth_wrappers.tcl $(FLOW_SCRIPTS)/wrappers.tcl) \
 	2=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,outline.tcl regions.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl fastroute.tcl)) \
 	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl reset_buffers.tcl reset_place.tcl supplies.tcl)) \
-	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl)) \
-	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl route_eco.tcl reset_place.tcl)) \
+	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl scan_restitch.tcl)) \
+	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl)) \
+	5_4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,route_eco.tcl route_eco_drt.tcl eco_util.tcl)) \
 	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl))
 
 .PHONY: flow-stamp flow-stamp-record
@@ -86,21 +87,23 @@ flow-grt: flow-cts
 flow-route: flow-cts
 	$(FLOW_ORFS) route
 
-# Repair on extracted parasitics, then global and detailed route again. The
-# result takes the place of the routed database that the finish stage reads.
-# It is left out of flow-final: on route_4 its second route lost the setup
-# that repair had reached and broke M2 and V1 rules of the deck.
+# Repair on extracted parasitics, then an incremental route of the nets that
+# repair touched: route_eco.tcl repairs, places the new and resized cells and
+# routes the changed nets globally, route_eco_drt.tcl routes them in detail
+# in a session of its own. The result takes the place of the routed
+# database that the finish stage reads.
 FLOW_ECO := $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
-	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_grt run
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco_drt.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 
 flow-eco: flow-route
 	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile $(FLOW_ECO)
 
-flow-final: flow-route
+flow-final: flow-eco
 	$(FLOW_ORFS) finish
 
 FLOW_ODB ?= 3_place.odb

@@ -335,7 +335,13 @@ foreach clock {clk pclk} {
 }
 set chains {}
 set chained {}
-set listing [open $::env(RESULTS_DIR)/scan_chains.txt r]
+# After the tree the chains are stitched again by leaf (scan_restitch.tcl),
+# and the placed database is checked against the listing of its own order
+set listing_path $::env(RESULTS_DIR)/scan_chains_place.txt
+if {![file exists $listing_path]} {
+    set listing_path $::env(RESULTS_DIR)/scan_chains.txt
+}
+set listing [open $listing_path r]
 while {[gets $listing line] >= 0} {
     if {![string match "#*" $line]} {
         lassign $line chain position clock name
