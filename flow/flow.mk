@@ -57,7 +57,7 @@ flow-stamp-record:
 	STAMP_RECORD=1 sh $(FLOW_SCRIPTS)/stamp.sh $(FLOW_WORK) $(FLOW_RESULTS) $(FLOW_STAGES)
 
 .PHONY: flow-synth ci-place flow-place flow-gate check-floorplan check-floorplan-bad \
-	flow-report flow-groute flow-picture flow-clean flow-cts flow-grt flow-route flow-eco flow-final
+	flow-report flow-groute flow-crossings flow-picture flow-clean flow-cts flow-grt flow-route flow-eco flow-final
 
 flow-synth: flow-stamp
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)" synth
@@ -135,6 +135,14 @@ GROUTE_ITERATIONS ?= 5
 
 flow-groute:
 	GROUTE_ITERATIONS=$(GROUTE_ITERATIONS) $(call flow_run,$(FLOW_DIR)/scripts/groute.tcl,$(FLOW_ODB),groute)
+
+# Nets across vertical cuts by source and layer, on a globally routed
+# database: the middle of bank 2's low macro and of bank 5's high macro,
+# where global route overflows, and the same two columns of banks 0 and 7
+FLOW_CUTS ?= 26.2 103.5 230.8 308.0
+
+flow-crossings:
+	CUTS="$(FLOW_CUTS)" $(call flow_run,$(FLOW_DIR)/scripts/crossings.tcl,$(FLOW_ODB),crossings)
 
 FLOW_PICTURE ?= $(FLOW_PROJECT)/runs/placed.png
 FLOW_MARKERS ?=

@@ -1,5 +1,15 @@
 # Procedures of the repair stage (route_eco.tcl, route_eco_drt.tcl)
 
+# A database of the stage with the flow's constraints, read from the built
+# tree, and the extraction corner
+proc eco_load {odb sdc} {
+    load_design $odb $sdc
+    set ::clock_tree_built 1
+    read_sdc $::env(FMS_FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    define_process_corner -ext_model_index 0 X
+}
+
 # Master, location and orientation of a cell
 proc eco_cell_state {inst} {
     return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]

@@ -3,15 +3,9 @@
 # route of the nets that changed. route_eco_drt.tcl routes them in detail.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
-
-# The flow's constraints again, read from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(FMS_FLOW_SDC)
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
 source $::env(PROJECT_DIR)/flow/scripts/eco_util.tcl
+eco_load 5_3_fillcell.odb 5_1_grt.sdc
+set block [ord::get_db_block]
 
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)

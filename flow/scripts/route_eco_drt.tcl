@@ -4,13 +4,9 @@
 # parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_grt.odb 5_4_eco_grt.sdc
-set ::clock_tree_built 1
-read_sdc $::env(FMS_FLOW_SDC)
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
-define_process_corner -ext_model_index 0 X
 source $::env(PROJECT_DIR)/flow/scripts/eco_util.tcl
+eco_load 5_4_eco_grt.odb 5_4_eco_grt.sdc
+set block [ord::get_db_block]
 source $::env(PROJECT_DIR)/flow/scripts/drt_pre.tcl
 
 proc eco_route {} {
