@@ -61,7 +61,9 @@ foreach inst $locked {
 check_placement -verbose
 
 # Wires go from every net whose pins changed, or one of whose cells is new,
-# resized or moved. The rest keep their wires.
+# resized or moved, and global route completes those nets around the kept
+# ones. route_eco_drt.tcl routes every net in detail again from these
+# global routes.
 set changed_cells [dict create]
 set added 0
 foreach inst [$block getInsts] {

@@ -1,6 +1,6 @@
-# Repair on the routed database, second session: detailed route of the nets
-# that route_eco.tcl took the wires off, as the flow's own detailed route
-# does it in a session of its own, then fill and the timing on extracted
+# Repair on the routed database, second session: detailed route from the
+# global routes of the first session, as the flow's own detailed route does
+# it in a session of its own, then fill and the timing on extracted
 # parasitics
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -9,34 +9,22 @@ eco_load 5_4_eco_grt.odb 5_4_eco_grt.sdc
 set block [ord::get_db_block]
 source $::env(PROJECT_DIR)/flow/scripts/drt_pre.tcl
 
-proc eco_route {} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# The router does not take a routed block with some nets' wires removed:
+# on route_5 it reported broken connectivity on 4,372 kept nets and stopped
+# with a segmentation fault in its first round. Every signal wire goes, and
+# the router follows the global routes that the first session kept and
+# completed, as the flow's own detailed route does.
+set cleared 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
 }
+utl::info FLW 184 "wires of $cleared nets removed, their global routes kept"
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that repair did not touch, whose old wire then blocks the access. That
-# net's wires go too, and the route starts again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-    if {![catch eco_route message]} {
-        break
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set cleared 0
-    foreach word [regexp -all -inline {[^\s(){}]+} $message] {
-        set iterm [$block findITerm $word]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-            odb::dbWire_destroy [[$iterm getNet] getWire]
-            incr cleared
-        }
-    }
-    utl::warn FLW 183 "detailed route stopped on a pin without access, $cleared nets cleared, route again"
-    if {$cleared == 0} {
-        error $message
-    }
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
