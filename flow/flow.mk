@@ -87,11 +87,13 @@ flow-grt: flow-cts
 flow-route: flow-cts
 	$(FLOW_ORFS) route
 
-# Repair on extracted parasitics, then an incremental route of the nets that
-# repair touched: route_eco.tcl repairs, places the new and resized cells and
-# routes the changed nets globally, route_eco_drt.tcl routes them in detail
-# in a session of its own. The result takes the place of the routed
-# database that the finish stage reads.
+# Repair on extracted parasitics, then a second route: route_eco.tcl
+# repairs, places the new and resized cells and completes the global routes
+# of the changed nets incrementally, route_eco_drt.tcl routes every net in
+# detail from them in a session of its own. The result takes the place of
+# the routed database that the finish stage reads. It is left out of
+# flow-final: on route_5 it met hold to -3.1 ps, but its stored wires broke
+# the deck's M2, M3 and V1 rules across the block (runs/route_5.rst).
 FLOW_ECO := $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -103,7 +105,7 @@ $(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
 flow-eco: flow-route
 	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile $(FLOW_ECO)
 
-flow-final: flow-eco
+flow-final: flow-route
 	$(FLOW_ORFS) finish
 
 FLOW_ODB ?= 3_place.odb

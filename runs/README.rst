@@ -187,6 +187,37 @@ figure through them is an estimate.
      - 444
      - 134 router markers after round 16, 44,418 in sign-off's check
      - 64.5%
+   * - cts_8
+     - clock tree and global route of this session's placement with the
+       chains as placement stitched them (14,094 hold buffers), stopped
+       before detailed route
+     - -3.5 ps (global route)
+     - -10.9 ps (global route)
+     - -37.5 ps (after the tree's repair)
+     - 279
+     - not run
+     - not recorded
+   * - route_5
+     - chains stitched again by clock leaf (6,774 hold buffers), global
+       route with setup repair, 16 rounds of detailed route, final
+       database and GDS
+     - -27.0 ps (sign-off)
+     - -110 ps (sign-off)
+     - -48.4 ps (sign-off, no hold repair after the tree)
+     - 48
+     - 2 router markers after round 16, 2 in sign-off's check; deck clean
+     - see ``make figures``
+   * - route_5, repair stage
+     - route_5's routed database through the repair stage (extraction,
+       repair, incremental global route, second detailed route of 16
+       rounds), final database and GDS
+     - -14.5 ps (sign-off)
+     - -75 ps (sign-off)
+     - -3.1 ps (sign-off, 1 endpoint)
+     - 48 before the stage
+     - 15 router markers after round 16, 12,713 corner-spacing markers
+       in sign-off's check
+     - not recorded
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
