@@ -234,15 +234,23 @@ the other.
 The repair stage again stored wires that break the deck's M2, M3 and V1
 rules over the whole block, although its router counted 15 markers, while
 the flow's own detailed route of the same placement stored clean wires.
-route_5's stage differs from route_4's in that global routes are kept and
-the detailed route runs in a session of its own; what it still shares with
-route_4 is that fill, extraction and the write follow the detailed route
-in the same session, where the flow writes the routed database first and
-fills in the next session. That is the next suspect; an experiment with the
-detailed route alone in its session was started on the same first-session
-database and had not finished when this record was written. The stage is
-therefore left out of ``flow-final`` again, and ``make flow-eco`` runs it
-alone.
+The two routers' logs match message for message (the same default vias,
+the same marker counts round by round), so the difference lies after the
+route. The stage extracts parasitics for its report and writes the
+database afterwards, in the same session, as route_4's did; the flow
+extracts only in its final report. A check on route_5's clean routed
+database (``5_3_fillcell.odb``) loaded it, wrote its DEF, ran
+``extract_parasitics`` and wrote the DEF again: the wire encoding of the
+signal nets fell from 8,749,091 to 3,823,232 entries, the DEF from
+2,007,284 to 613,528 lines and its patch rectangles (the router's
+minimum-area and via-enclosure patches) from 125,376 to 1,551. Extraction
+rewrites every wire in place, and the written database loses the patches,
+which is the cause of the block-wide minimum-area, corner-spacing and V1
+enclosure markers in route_4 and here. ``route_eco_drt.tcl`` now writes
+the database before it extracts. That change has not yet been run through
+a route and sign-off, so the stage stays out of ``flow-final``, and
+``make flow-eco`` runs it alone. An experiment that routed in a session
+with no extraction was stopped before its end.
 
 What is open after route_5
 --------------------------
@@ -250,7 +258,9 @@ What is open after route_5
 - Routing and LVS: one M6 short and one M6 spacing at the west edge of
   bank 2's low macro, where global route still overflows by 48, on M6
   over the macro (the census above).
-- Hold: -48.4 ps at FF without the repair stage. The worst path is a scan
+- Hold: -48.4 ps at FF without the repair stage, which met it to -3.1 ps;
+  the stage goes back into ``flow-final`` once a run with the database
+  written before extraction signs off clean wires. The worst path is a scan
   link from lane 4 to lane 2, a step between leaves that the order by leaf
   put across the block; the chains' leaf order should keep such steps
   short.

@@ -100,6 +100,8 @@ foreach net [$block getNets] {
 utl::info FLW 180 "ECO: $added cells added, [dict size $changed_cells] added, resized or moved, $touched nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# The extraction above rewrote the stored wires (see route_eco_drt.tcl);
+# the second session removes them all before it routes.
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc

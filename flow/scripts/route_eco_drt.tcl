@@ -30,7 +30,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-eco_extract 5_4_eco_after
-eco_slack_report "after repair and routing"
+# The database is written before extraction: extract_parasitics rewrites
+# every wire of the block in place, and on route_5's routed database it cut
+# the wire encoding from 8.7 to 3.8 million entries and the DEF's patch rectangles
+# from 125,376 to 1,551. Written after it, route_4 and route_5's repair
+# stage broke the deck's M2, M3 and V1 rules across the block.
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+eco_extract 5_4_eco_after
+eco_slack_report "after repair and routing"

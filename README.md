@@ -78,11 +78,11 @@ Open, in the order they block sign-off (runs/route_5.rst):
   low macro, where the router leaves one M6 short and one M6 spacing
   marker (LVS: that short).
 - Hold. Without repair on extracted parasitics, hold is -48.4 ps at FF.
-  The repair stage (`make flow-eco`) met it to -3.1 ps on route_5, but its
-  second detailed route stored wires that break the deck's M2, M3 and V1
-  rules over the whole block, while the flow's own route of the same
-  placement is clean; the cause is not yet found, so the stage is out of
-  `make signoff`.
+  The repair stage (`make flow-eco`) met it to -3.1 ps on route_5, but it
+  wrote its database after extracting parasitics, which rewrites the
+  stored wires and drops the router's patches, so the deck failed over the
+  whole block. The stage now writes first; until a run shows that, it is
+  out of `make signoff`.
 - Setup: -27.0 ps at the scoreboard's allocate clock-gate enables.
 - Clocks. Port skew 62.0 ps at the core reset synchronizer, which the
   reset placement puts at rst_n's pin beside the clock root, and 50.6 ps at
