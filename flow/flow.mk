@@ -31,8 +31,7 @@ endef
 
 # Inputs of each stage, by the prefix of its results. ORFS compares dates
 # only and knows nothing of our hooks, so flow/scripts/stamp.sh redoes a stage
-# when the content of its inputs changes. The repair stage (5_4) comes last,
-# since flow-final does not use it.
+# when the content of its inputs changes.
 FLOW_SCRIPTS := $(FLOW_DIR)/scripts
 flow_comma := ,
 flow_empty :=
@@ -45,10 +44,10 @@ FLOW_STAGES := \
 		$(FLOW_SCRIPTS)/synth_wrappers.tcl $(FLOW_SCRIPTS)/wrappers.tcl) \
 	2=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,outline.tcl regions.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl fastroute.tcl)) \
 	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl reset_buffers.tcl reset_place.tcl supplies.tcl)) \
-	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl scan_restitch.tcl)) \
+	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl clock_balance.tcl scan_restitch.tcl)) \
 	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl)) \
-	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl)) \
-	5_4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,route_eco.tcl route_eco_drt.tcl eco_util.tcl))
+	5_4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,route_eco.tcl route_eco_drt.tcl eco_util.tcl)) \
+	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl))
 
 .PHONY: flow-stamp flow-stamp-record
 flow-stamp:
@@ -92,11 +91,8 @@ flow-route: flow-cts
 # repairs, places the new and resized cells and completes the global routes
 # of the changed nets incrementally, route_eco_drt.tcl routes every net in
 # detail from them in a session of its own. The result takes the place of
-# the routed database that the finish stage reads. It is left out of
-# flow-final: on route_5 it met hold to -3.1 ps, but it wrote the database
-# after extraction, which drops the router's patches, and broke the deck
-# across the block. It writes first now, not yet shown in a run
-# (runs/route_5.rst).
+# the routed database that the finish stage reads. It writes its database
+# before extraction, which rewrites the stored wires (runs/route_5.rst).
 FLOW_ECO := $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
@@ -108,7 +104,7 @@ $(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
 flow-eco: flow-route
 	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/Makefile $(FLOW_ECO)
 
-flow-final: flow-route
+flow-final: flow-eco
 	$(FLOW_ORFS) finish
 
 FLOW_ODB ?= 3_place.odb

@@ -105,7 +105,9 @@ foreach inst [lsort -unique [lmap entry $::fms_macro_clocks {lindex $entry 0}]] 
 }
 utl::info FLW 172 "$index macro clock buffers on the register tree"
 
-# Scan chains ordered by leaf, before hold is repaired
+# Port register arrivals and far leaf sinks (clock_balance.tcl), then scan
+# chains ordered by leaf, before hold is repaired
+source $::env(PROJECT_DIR)/flow/scripts/clock_balance.tcl
 source $::env(PROJECT_DIR)/flow/scripts/scan_restitch.tcl
 
 set ::clock_tree_built 1

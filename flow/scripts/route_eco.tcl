@@ -35,6 +35,12 @@ global_route -start_incremental
 # repair_timing_helper to setup; hold goes through the stock helper.
 # Hold repair may use the kit's hold buffers (HB*), whose delay per cell
 # is larger than a plain buffer's at the fast corner.
+# The second route moves the slack again: on route_5 the repaired database,
+# at +0.9 ps setup and +10.0 ps hold here, timed at -14.5 and -3.1 ps once
+# routed and extracted. The stage therefore repairs to 20 ps of setup and
+# 15 ps of hold, above the flow's margins of 0 and 10.
+set ::env(SETUP_SLACK_MARGIN) 20
+set ::env(HOLD_SLACK_MARGIN) 15
 repair_design_helper
 repair_timing_helper
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
