@@ -73,9 +73,12 @@ utl::info FLW 191 "core reset synchronizer clocked through two delay buffers"
 # half. The long, loaded wire to that leaf made them the latest port
 # registers: 100 ps after the mean at the tree stage, 51 ps at FF in
 # route_5. Their leaf buffer gets a level-2 buffer of its own beside the
-# shared one, which then drives only its wire, and moves halfway towards
-# it; at the tree stage that brought them from 502 to 410 ps at SS against a
-# mean of 401.
+# shared one, which then drives only the wire to it. At the tree stage that
+# brought them from 420 to 372 ps at SS (capture clock delay) and their
+# clock slew from 36 to 26 ps. route_6 also moved the leaf buffer halfway
+# towards its driver (353 ps), which left 14 flops at the end of a 50 um
+# leaf wire: 101.7 ps of clock slew at TT in sign-off. The leaf buffer now
+# stays beside its flops.
 set leaf_net [[clock_pin_of {u_scoreboard.done_valid_q$_SDFF_PN0_}] getNet]
 set leaf_driver [driver_iterm $leaf_net]
 set leaf_inst [$leaf_driver getInst]
@@ -83,9 +86,7 @@ set leaf_input [$leaf_inst findITerm A]
 set parent_net [$leaf_input getNet]
 set parent_inst [[driver_iterm $parent_net] getInst]
 lassign [location_um $parent_inst] px py
-lassign [location_um $leaf_inst] lx ly
 clock_buffer BUFx24_ASAP7_75t_L $parent_net [list $leaf_input] fms_done_clock_branch [expr {$px + 1.5}] [expr {$py + 2.0}]
-$leaf_inst setLocation [ord::microns_to_dbu [expr {($px + $lx) / 2}]] [ord::microns_to_dbu [expr {($py + $ly) / 2}]]
 utl::info FLW 192 [format "done registers' leaf %s fed from a branch of its own at %.1f %.1f" \
     [$leaf_net getName] $px $py]
 
