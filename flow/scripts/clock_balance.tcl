@@ -11,7 +11,7 @@ set db [ord::get_db]
 proc clock_pin_of {name} {
     set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL"} {
-        utl::error FLW 190 "clock_balance: no instance $name"
+        utl::error FLW 200 "clock_balance: no instance $name"
     }
     return [$inst findITerm CLK]
 }
@@ -66,7 +66,7 @@ set net [[lindex $sinks 0] getNet]
 foreach stage {0 1} {
     set net [clock_buffer BUFx2_ASAP7_75t_L $net $sinks fms_reset_clock_delay_$stage $x $y]
 }
-utl::info FLW 191 "core reset synchronizer clocked through two delay buffers"
+utl::info FLW 201 "core reset synchronizer clocked through two delay buffers"
 
 # 2. The done_tile and done_valid registers sit in the south-west corner on
 # the last leaf of a level-2 net that feeds 14 leaf buffers across the west
@@ -87,7 +87,7 @@ set parent_net [$leaf_input getNet]
 set parent_inst [[driver_iterm $parent_net] getInst]
 lassign [location_um $parent_inst] px py
 clock_buffer BUFx24_ASAP7_75t_L $parent_net [list $leaf_input] fms_done_clock_branch [expr {$px + 1.5}] [expr {$py + 2.0}]
-utl::info FLW 192 [format "done registers' leaf %s fed from a branch of its own at %.1f %.1f" \
+utl::info FLW 202 [format "done registers' leaf %s fed from a branch of its own at %.1f %.1f" \
     [$leaf_net getName] $px $py]
 
 # 3. A leaf buffer whose sinks lie far apart gives the far ones a slow edge:
@@ -138,11 +138,11 @@ foreach net [$block getNets] {
         set count [llength $group]
         clock_buffer BUFx4_ASAP7_75t_L $net [lmap sink $group {lindex $sink 0}] fms_clock_split_$split \
             [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-        utl::info FLW 193 [format "%s: %d sinks %.0f um from its driver on a buffer of their own" \
+        utl::info FLW 203 [format "%s: %d sinks %.0f um from its driver on a buffer of their own" \
             [$net getName] $count [expr {abs($fx - $dx) + abs($fy - $dy)}]]
         incr split
         set far $rest
     }
 }
-utl::info FLW 194 "$split clock leaf splits"
+utl::info FLW 204 "$split clock leaf splits"
 detailed_placement

@@ -46,3 +46,120 @@ proc eco_slack_report {label} {
     report_checks -path_delay min -group_path_count 5 -format end
     report_checks -path_delay max -group_path_count 5 -format end
 }
+
+# Register clock pins below a clock net, through the tree's buffers
+proc eco_clock_sinks {net} {
+    set sinks {}
+    set nets [list $net]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend nets $output
+                }
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Mean late arrival of a list of clock pins, in ps
+proc eco_mean_arrival {iterms} {
+    set sum 0.0
+    set count 0
+    foreach iterm $iterms {
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    return [list $count [expr {$count ? $sum / $count : 0.0}]]
+}
+
+# The copies of a split clock gate (cts_pre.tcl) differ once routed: on
+# route_6 the packer's output gate's copies spread over 88 ps at SS, and
+# copy 3, 44 ps before the port registers' mean, broke the port rule,
+# while the tree stage's estimate had put it in the middle. Each copy
+# whose registers arrive more than 20 ps before the mean of its gate's
+# registers gets BUFx2 cells at its output, one for each 25 ps, at most
+# three. Returns the number of cells added.
+proc eco_balance_gate_copies {} {
+    set block [ord::get_db_block]
+    set families [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            dict lappend families [regsub {_part[0-9]+$} [$inst getName] {}] $inst
+        }
+    }
+    set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+    set added 0
+    dict for {family gates} $families {
+        if {[llength $gates] < 2} {
+            continue
+        }
+        set copies {}
+        set total 0
+        set weighted 0.0
+        foreach gate $gates {
+            set net [[$gate findITerm GCLK] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            lassign [eco_mean_arrival [eco_clock_sinks $net]] count mean
+            if {$count == 0} {
+                continue
+            }
+            lappend copies [list $gate $net $mean]
+            incr total $count
+            set weighted [expr {$weighted + $count * $mean}]
+        }
+        if {$total == 0} {
+            continue
+        }
+        set family_mean [expr {$weighted / $total}]
+        foreach copy $copies {
+            lassign $copy gate net mean
+            set early [expr {$family_mean - $mean}]
+            if {$early <= 20.0} {
+                continue
+            }
+            set cells [expr {min(3, int(round($early / 25.0)))}]
+            lassign [$gate getLocation] x y
+            set loads [lmap iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set iterm
+            }]
+            for {set index 0} {$index < $cells} {incr index} {
+                set name "[$gate getName]_delay_$index"
+                set buffer [odb::dbInst_create $block $master $name]
+                set output [odb::dbNet_create $block ${name}_net]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm Y] connect $output
+                foreach iterm $loads {
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                $buffer setSourceType TIMING
+                set net $output
+                incr added
+            }
+            utl::info FLW 186 [format "%s: registers %.1f ps before the gate's mean of %.1f ps, delay cells: %d" \
+                [$gate getName] $early $family_mean $cells]
+        }
+    }
+    return $added
+}

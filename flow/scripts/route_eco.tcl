@@ -30,6 +30,10 @@ eco_slack_report "before repair"
 source $::env(PROJECT_DIR)/flow/scripts/grt_pre.tcl
 global_route -start_incremental
 
+# Copies of a split clock gate evened out on extracted parasitics, before
+# hold is repaired against the new arrivals
+utl::info FLW 187 "[eco_balance_gate_copies] delay cells at early clock gate copies"
+
 # Slew and capacitance, setup, then hold with the flow's margin. New cells
 # take placement parasitics until the next extraction. grt_pre.tcl limits
 # repair_timing_helper to setup; hold goes through the stock helper.
