@@ -13,8 +13,10 @@ the structure, the floorplan, the clocking and the budgets behind them.
 
 The block is one flat level, ``cottonwood_fms``, in ASAP7 at 1.0 GHz. A flat
 run to GDS takes about an hour and a half on 14 threads (route_5 in the run
-records), over half of it in detailed routing, and a hardened partition would add abstracts, budgets and a
-split IR budget without saving much of that.
+records), over half of it in detailed routing, before the repair stage on
+extracted parasitics adds a second detailed route (route_6), and a hardened
+partition would add abstracts, budgets and a split IR budget without saving
+much of that.
 
 Data flow
 ---------

@@ -218,6 +218,26 @@ figure through them is an estimate.
      - 15 router markers after round 16, 12,713 corner-spacing markers
        in sign-off's check
      - not recorded
+   * - route_6
+     - clock edits after the tree (reset synchronizer delayed, done
+       registers' own branch, far leaf sinks split), 16 rounds of detailed
+       route, final database and GDS (the flow's route, before the repair
+       stage)
+     - -7.7 ps (sign-off)
+     - -13.9 ps (sign-off)
+     - -58.5 ps (sign-off, no hold repair after the tree)
+     - 47
+     - 8 router markers after round 16, 8 in sign-off's check; deck clean
+     - 10,572.6 um2 of cells, 60.7%
+   * - route_6, repair stage
+     - route_6's routed database through the repair stage with margins of
+       20 ps (setup) and 15 ps (hold)
+     - +20.8 ps (extracted, before the second route)
+     -
+     - +5.2 ps (extracted, before the second route)
+     - not reported (the incremental route ended with congestion)
+     - 85 router markers after round 11 of 16; stopped
+     - not recorded
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -236,3 +256,6 @@ in ``route_1.rst``, the second, with the lane gaps blocked, in
 recorded in ``freeze.rst``. ``route_4.rst`` records where route_3's hold
 misses came from, a tree built on the extracted clock wire resistance
 (stopped at the tree stage) and the repair stage on the routed database.
+``route_5.rst`` records the chains stitched by leaf and the crossing census,
+``route_6.rst`` the clock edits after the tree and the repair stage's run
+inside the flow.

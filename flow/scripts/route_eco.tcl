@@ -34,16 +34,18 @@ global_route -start_incremental
 # hold is repaired against the new arrivals
 utl::info FLW 187 "[eco_balance_gate_copies] delay cells at early clock gate copies"
 
-# Slew and capacitance, setup, then hold with the flow's margin. New cells
+# Slew and capacitance, setup, then hold. New cells
 # take placement parasitics until the next extraction. grt_pre.tcl limits
 # repair_timing_helper to setup; hold goes through the stock helper.
 # Hold repair may use the kit's hold buffers (HB*), whose delay per cell
 # is larger than a plain buffer's at the fast corner.
 # The second route moves the slack again: on route_5 the repaired database,
 # at +0.9 ps setup and +10.0 ps hold here, timed at -14.5 and -3.1 ps once
-# routed and extracted. The stage therefore repairs to 20 ps of setup and
-# 15 ps of hold, above the flow's margins of 0 and 10.
-set ::env(SETUP_SLACK_MARGIN) 20
+# routed and extracted, so hold is repaired to 15 ps here. route_6 also
+# repaired setup to 20 ps: the stage then added, resized or moved 4,699
+# cells and sent 8,719 nets back to the router (route_5: 5,065), and its
+# second route still had 85 markers, 76 of them on M6, after 11 rounds.
+# Setup keeps the flow's margin.
 set ::env(HOLD_SLACK_MARGIN) 15
 repair_design_helper
 repair_timing_helper
