@@ -236,7 +236,8 @@ figure through them is an estimate.
      -
      - +5.2 ps (extracted, before the second route)
      - not reported (the incremental route ended with congestion)
-     - 85 router markers after round 11 of 16; stopped
+     - 85 router markers after round 11 of 16, 34 after round 12;
+       stopped in round 13
      - not recorded
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.

@@ -236,13 +236,17 @@ session of its own) ran on route_6's routed database with margins of
    * - second route
      - 15 markers after 16 rounds
      - 85 markers after 11 rounds (M6: 42 shorts, 16 spacing, 15
-       end-of-line keep-out, 3 end-of-line; M3 and M4: 6; V5: 3)
+       end-of-line keep-out, 3 end-of-line; M3 and M4: 6; V5: 3), 34
+       after round 12 (M6: 18 shorts, 12 spacing; M4: 1; V5 and V6: 3);
+       stopped in round 13
 
-The incremental global route ended with congestion. From round 9 on, the
+The incremental global route ended with congestion. In rounds 9 to 11 the
 second route worked on one region at a time (CPU time equal to elapsed
-time) at 13 to 17 minutes a round, and stood at 85 markers after round
-11; it was stopped there, since its five remaining rounds would not have
-ended within the session. Nothing of it went into the sign-off below. The
+time) at 13 to 17 minutes a round and stood at 85 markers after round 11;
+the sign-off below was started on the flow's route then. Round 12, a
+stubborn-tiles round of 3 minutes, brought it to 34 markers, and the
+route was stopped in round 13 to end the session's runs; it had not
+converged to zero. Nothing of it went into the sign-off below. The
 setup margin of 20 ps is the likely cause of the larger change: the two
 stages added nearly the same hold and slew buffers, and route_6's sent
 3,654 more nets back. ``route_eco.tcl`` now keeps the flow's setup margin

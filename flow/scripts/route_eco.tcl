@@ -44,7 +44,8 @@ utl::info FLW 187 "[eco_balance_gate_copies] delay cells at early clock gate cop
 # routed and extracted, so hold is repaired to 15 ps here. route_6 also
 # repaired setup to 20 ps: the stage then added, resized or moved 4,699
 # cells and sent 8,719 nets back to the router (route_5: 5,065), and its
-# second route still had 85 markers, 76 of them on M6, after 11 rounds.
+# second route still had 85 markers after 11 rounds and 34, 30 of them on
+# M6, after 12.
 # Setup keeps the flow's margin.
 set ::env(HOLD_SLACK_MARGIN) 15
 repair_design_helper

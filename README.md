@@ -19,8 +19,8 @@ slack, clocks and electrical stay open, with their figures and causes in
 `signoff/pending`, and runs/signoff.csv holds the run's figures. route_6
 adds clock edits after the tree, which brought the core reset synchronizer
 and the done registers within the port rule, and runs the repair stage
-inside `make flow-final` again; that stage's second route stood at 85 markers
-after 11 of its 16 rounds and was stopped (runs/route_6.rst). Three changes
+inside `make flow-final` again; that stage's second route stood at 34 markers
+after 12 of its 16 rounds and was stopped (runs/route_6.rst). Three changes
 made after the run (the done registers' leaf buffer kept beside them, the
 split clock gates' copies evened out in the repair stage, the repair
 stage's setup margin back to the flow's) have not been run through the
@@ -46,7 +46,7 @@ flops and the macros fill to 52%. The final database of route_3 holds
 | setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | -7.7 ps (4 of 29,590 endpoints, the scoreboard's allocate clock-gate enables), before the repair stage | signoff `slack`, route_6 |
 | hold at FF, 8 ps uncertainty | slack at least 0 | -58.5 ps, 767 endpoints, before the repair stage; route_5's repair stage reached -3.1 ps | signoff `slack`, route_6 |
 | global route | no overflow | 47 in route_6, 48 in route_5, 342 in route_3 (at bank 2's low macro) | runs/route_6.rst |
-| detailed route | no violation | route_6: 8 router markers after 16 rounds, 8 in sign-off's check (bank 2's low macro); the repair stage's second route: 85 after 11 rounds, stopped | runs/route_6.rst, signoff `routing`, route_6 |
+| detailed route | no violation | route_6: 8 router markers after 16 rounds, 8 in sign-off's check (bank 2's low macro); the repair stage's second route: 34 after 12 rounds, stopped | runs/route_6.rst, signoff `routing`, route_6 |
 | static IR drop | 3% per rail, 2.5 mW per macro | pass | signoff `ir`, route_6 |
 | DRC and LVS | clean | route_6: deck clean, LVS 2 shorts (the router's shorts at bank 2's low macro); route_3: 9 markers, 62 shorts | signoff `drc`, `lvs`, route_6 |
 | equivalence and RTL match | proved | pass on the synthesized and final netlists | signoff `equiv`, `rtl`, route_6 |
@@ -81,8 +81,8 @@ Open, in the order they block sign-off (runs/route_6.rst):
 - Hold and setup. Only the repair stage on extracted parasitics closes
   them (route_5's reached hold -3.1 ps and setup -14.5 ps); before it,
   route_6 reads hold -58.5 ps and setup -7.7 ps. In route_6 the stage ran
-  inside `make flow-final`, but its second route stood at 85 markers after
-  11 of 16 rounds and was stopped. It now keeps the flow's setup margin,
+  inside `make flow-final`, but its second route stood at 34 markers after
+  12 of 16 rounds (85 after 11) and was stopped. It now keeps the flow's setup margin,
   which should send fewer nets back to the router; not yet run.
 - Clocks. Port skew 55.8 ps at SS at the packer's output registers below
   one copy of their split clock gate, 44 ps early once routed; the repair
