@@ -246,11 +246,17 @@ time) at 13 to 17 minutes a round and stood at 85 markers after round 11;
 the sign-off below was started on the flow's route then. Round 12, a
 stubborn-tiles round of 3 minutes, brought it to 34 markers, and the
 route was stopped in round 13 to end the session's runs; it had not
-converged to zero. Nothing of it went into the sign-off below. The
-setup margin of 20 ps is the likely cause of the larger change: the two
-stages added nearly the same hold and slew buffers, and route_6's sent
-3,654 more nets back. ``route_eco.tcl`` now keeps the flow's setup margin
-and repairs hold to 15 ps (not yet run).
+converged to zero. Nothing of it went into the sign-off below.
+
+More nets went back to the router than in route_5's stage (8,719 against
+5,065), although setup repair resized only 12 cells. A second trial of the stage's first session on the same routed
+database, with the flow's setup margin, 15 ps of hold margin and the gate
+copies evened out (below), reached setup +4.1 ps and hold +15.0 ps on
+extracted parasitics and still sent 8,604 nets back to the router. Its
+hold repair reported 1,938 buffers, which were 4,362 HB4 cells in the
+database, and 18 delay cells went to early gate copies. Why route_5's
+stage sent only 5,065 nets back is not known; its database was not kept.
+``route_eco.tcl`` keeps the margins of 20 and 15 ps.
 
 Sign-off
 --------
@@ -316,7 +322,8 @@ Changes after the run, not yet run through the flow
   for each 25 ps, at most three. Tried on route_6's flow-route database
   with its SPEF, it added 18 cells at 11 copies and moved the packer's
   output copy 3 from 352.9 to 380.5 ps (the new nets without parasitics).
-- The repair stage keeps the flow's setup margin.
+  The second trial of the stage's first session above ran it in place,
+  with the same 18 cells; the second route and sign-off have not followed.
 
 What is open after route_6
 --------------------------

@@ -41,12 +41,12 @@ utl::info FLW 187 "[eco_balance_gate_copies] delay cells at early clock gate cop
 # is larger than a plain buffer's at the fast corner.
 # The second route moves the slack again: on route_5 the repaired database,
 # at +0.9 ps setup and +10.0 ps hold here, timed at -14.5 and -3.1 ps once
-# routed and extracted, so hold is repaired to 15 ps here. route_6 also
-# repaired setup to 20 ps: the stage then added, resized or moved 4,699
-# cells and sent 8,719 nets back to the router (route_5: 5,065), and its
-# second route still had 85 markers after 11 rounds and 34, 30 of them on
-# M6, after 12.
-# Setup keeps the flow's margin.
+# routed and extracted. The stage therefore repairs to 20 ps of setup and
+# 15 ps of hold. On route_6 setup repair then resized 12 cells, and a
+# second trial with the flow's setup margin still sent 8,604 nets back to
+# the router (8,719 with it): the hold repair's 1,938 buffers there were
+# 4,362 HB4 cells in the database.
+set ::env(SETUP_SLACK_MARGIN) 20
 set ::env(HOLD_SLACK_MARGIN) 15
 repair_design_helper
 repair_timing_helper

@@ -20,11 +20,10 @@ slack, clocks and electrical stay open, with their figures and causes in
 adds clock edits after the tree, which brought the core reset synchronizer
 and the done registers within the port rule, and runs the repair stage
 inside `make flow-final` again; that stage's second route stood at 34 markers
-after 12 of its 16 rounds and was stopped (runs/route_6.rst). Three changes
+after 12 of its 16 rounds and was stopped (runs/route_6.rst). Two changes
 made after the run (the done registers' leaf buffer kept beside them, the
-split clock gates' copies evened out in the repair stage, the repair
-stage's setup margin back to the flow's) have not been run through the
-flow. Release 1.0 has not been made, since the block is not closed.
+split clock gates' copies evened out in the repair stage) have not been
+run through the flow to the end. Release 1.0 has not been made, since the block is not closed.
 
 RTL freeze: the RTL is frozen at commit 4c1e897 with LANES = 8. At freeze
 the outline is a die of 323.838 x 82.620 um (26,755.5 um2) and a core of
@@ -82,8 +81,8 @@ Open, in the order they block sign-off (runs/route_6.rst):
   them (route_5's reached hold -3.1 ps and setup -14.5 ps); before it,
   route_6 reads hold -58.5 ps and setup -7.7 ps. In route_6 the stage ran
   inside `make flow-final`, but its second route stood at 34 markers after
-  12 of 16 rounds (85 after 11) and was stopped. It now keeps the flow's setup margin,
-  which should send fewer nets back to the router; not yet run.
+  12 of 16 rounds (85 after 11) and was stopped. Its hold repair, about
+  4,400 HB4 cells, sends over 8,600 nets back to the router.
 - Clocks. Port skew 55.8 ps at SS at the packer's output registers below
   one copy of their split clock gate, 44 ps early once routed; the repair
   stage now evens the copies out (not yet run). Clock slew 101.7 ps at TT
