@@ -312,10 +312,16 @@ pins 331.5 to 385.4 ps at SS, pclk registers 205.1 to 274.1 ps at SS. The
 hand-off views were not built from this database. ``routed.png`` shows
 it, with the router's 8 markers in red at bank 2's low macro.
 
-Changes after the run, not yet run through the flow
----------------------------------------------------
+Changes after the run, not yet run through the whole flow
+---------------------------------------------------------
 
 - The done registers' leaf buffer stays beside its flops (commit 59ffe90).
+  The tree stage of the committed flow, run again from route_6's placed
+  database (``make cts`` alone, 8 threads), gave the done registers 427.8
+  ps of arrival and 25.6 ps of clock slew at SS with placement parasitics,
+  against 409.2 and 91.2 ps in route_6's tree stage; the synchronizer and
+  u_core_alive were unchanged (402.2 ps, 12.3 ps of slew; 17.3 ps of
+  slew). Global route and the rest were not run.
 - The repair stage evens out the copies of each split clock gate on
   extracted parasitics before it repairs: every copy whose registers
   arrive more than 20 ps before its gate's mean gets a BUFx2 at its output
