@@ -1,5 +1,5 @@
 Route 6: clock edits for port skew and clock slew, repair stage in the flow
-==========================================================================
+===========================================================================
 
 This run takes the block through ``make flow-final`` of commit 21ac436 on
 14 threads. Synthesis, floorplan and placement are route_5's (the same
