@@ -245,8 +245,8 @@ second route worked on one region at a time (CPU time equal to elapsed
 time) at 13 to 17 minutes a round and stood at 85 markers after round 11;
 the sign-off below was started on the flow's route then. Round 12, a
 stubborn-tiles round of 3 minutes, brought it to 34 markers, and the
-route was stopped in round 13 to end the session's runs; it had not
-converged to zero. Nothing of it went into the sign-off below.
+route was stopped in round 13, before the time available ran out; it had
+not converged to zero. Nothing of it went into the sign-off below.
 
 More nets went back to the router than in route_5's stage (8,719 against
 5,065), although setup repair resized only 12 cells. A second trial of the stage's first session on the same routed
