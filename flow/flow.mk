@@ -46,7 +46,7 @@ FLOW_STAGES := \
 	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,scan_stitch.tcl reset_buffers.tcl reset_place.tcl supplies.tcl)) \
 	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl clock_balance.tcl scan_restitch.tcl)) \
 	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl)) \
-	5_4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,route_eco.tcl route_eco_drt.tcl eco_util.tcl)) \
+	5_4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,route_eco_rcx.tcl route_eco.tcl route_eco_drt.tcl eco_util.tcl)) \
 	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl))
 
 .PHONY: flow-stamp flow-stamp-record
@@ -87,17 +87,37 @@ flow-grt: flow-cts
 flow-route: flow-cts
 	$(FLOW_ORFS) route
 
-# Repair on extracted parasitics, then a second route: route_eco.tcl
-# repairs, places the new and resized cells and completes the global routes
-# of the changed nets incrementally, route_eco_drt.tcl routes every net in
-# detail from them in a session of its own. The result takes the place of
-# the routed database that the finish stage reads. It writes its database
-# before extraction, which rewrites the stored wires (runs/route_5.rst).
+# Repair on extracted parasitics, then a second route: route_eco_rcx.tcl
+# extracts the routed database in a session of its own, route_eco.tcl
+# repairs on that SPEF, places the new and resized cells, takes the wires
+# off the changed nets and completes their global routes incrementally, and
+# route_eco_drt.tcl routes those nets in detail around the kept wires. A
+# cell named by DRT-1231 (a pin without access point) goes to
+# 5_4_eco_clear.txt, and the route runs again without the wires of that
+# cell's and its neighbours' nets, three attempts in all. After that, or
+# after any other failure, every net is routed again from the global routes
+# (FMS_ECO_FULL_ROUTE). The result takes the place of the routed database
+# that the finish stage reads. No session that writes the database
+# extracts before it writes, since extraction rewrites the stored wires
+# (runs/route_5.rst).
 FLOW_ECO := $(FLOW_RESULTS)/5_4_eco.odb
 
 $(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx run
 	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_grt run
-	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco_drt.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	rm -f $(FLOW_RESULTS)/5_4_eco_clear.txt
+	attempt=1; \
+	until $(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco_drt.tcl RUN_LOG_NAME_STEM=5_4_eco_$$attempt run; do \
+		cells=$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' \
+			$(FLOW_LOGS)/5_4_eco_$$attempt.log); \
+		if [ -z "$$cells" ] || [ $$attempt = 3 ]; then \
+			$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco_drt.tcl RUN_LOG_NAME_STEM=5_4_eco_full \
+				FMS_ECO_FULL_ROUTE=1 run || exit 1; \
+			break; \
+		fi; \
+		echo "$$cells" >> $(FLOW_RESULTS)/5_4_eco_clear.txt; \
+		attempt=$$((attempt + 1)); \
+	done
 	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_RESULTS)/5_4_eco.sdc $(FLOW_RESULTS)/5_route.sdc
 

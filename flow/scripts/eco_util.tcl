@@ -27,13 +27,19 @@ proc eco_net_pins {net} {
     return [lsort $pins]
 }
 
-# Extraction, read for both corners
-proc eco_extract {name} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/$name.spef
+# A SPEF of the stage, read for both corners
+proc eco_read_spef {name} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
     }
+}
+
+# Extraction, read for both corners. It rewrites the stored wires: write
+# the database first.
+proc eco_extract {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    eco_read_spef $name
 }
 
 proc eco_slack_report {label} {

@@ -1,6 +1,8 @@
-# Repair on the routed database with extracted parasitics, first session:
+# Repair on the routed database with extracted parasitics, repair session:
 # repair, placement of the new and resized cells, and an incremental global
 # route of the nets that changed. route_eco_drt.tcl routes them in detail.
+# The parasitics come from route_eco_rcx.tcl, so that the wires of the nets
+# that repair leaves alone stay as the router left them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_util.tcl
@@ -22,7 +24,7 @@ foreach net [$block getNets] {
     }
 }
 
-eco_extract 5_4_eco_before
+eco_read_spef 5_4_eco_before
 eco_slack_report "before repair"
 
 # The global route's settings, and its routes kept from here on, so that
@@ -75,8 +77,8 @@ check_placement -verbose
 
 # Wires go from every net whose pins changed, or one of whose cells is new,
 # resized or moved, and global route completes those nets around the kept
-# ones. route_eco_drt.tcl routes every net in detail again from these
-# global routes.
+# ones. route_eco_drt.tcl routes those nets in detail around the kept
+# wires.
 set changed_cells [dict create]
 set added 0
 foreach inst [$block getInsts] {
@@ -113,8 +115,6 @@ foreach net [$block getNets] {
 utl::info FLW 180 "ECO: $added cells added, [dict size $changed_cells] added, resized or moved, $touched nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-# The extraction above rewrote the stored wires (see route_eco_drt.tcl);
-# the second session removes them all before it routes.
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc

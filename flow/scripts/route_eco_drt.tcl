@@ -1,7 +1,14 @@
-# Repair on the routed database, second session: detailed route from the
-# global routes of the first session, as the flow's own detailed route does
-# it in a session of its own, then fill and the timing on extracted
-# parasitics
+# Repair on the routed database, routing session: detailed route of the
+# nets that the repair session left without wires, around the kept wires of
+# every other net, then fill and the timing on extracted parasitics.
+#
+# With FMS_ECO_FULL_ROUTE=1 every signal wire goes first and the router
+# follows the global routes of all nets, as the flow's own detailed route
+# does. The stage falls back to that when the incremental route still fails
+# after its retries (flow/flow.mk). route_5's first attempt at an incremental route, on a
+# database written after extraction had rewritten its wires, reported
+# broken connectivity on 4,372 kept nets and stopped with a segmentation
+# fault; the repair session no longer extracts (route_eco_rcx.tcl).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PROJECT_DIR)/flow/scripts/eco_util.tcl
@@ -9,19 +16,66 @@ eco_load 5_4_eco_grt.odb 5_4_eco_grt.sdc
 set block [ord::get_db_block]
 source $::env(PROJECT_DIR)/flow/scripts/drt_pre.tcl
 
-# The router does not take a routed block with some nets' wires removed:
-# on route_5 it reported broken connectivity on 4,372 kept nets and stopped
-# with a segmentation fault in its first round. Every signal wire goes, and
-# the router follows the global routes that the first session kept and
-# completed, as the flow's own detailed route does.
+# An incremental route can stop with DRT-1231 (a pin without access point)
+# on a net whose wire was kept. The stage then runs again with the cell of
+# that pin listed in 5_4_eco_clear.txt (flow/flow.mk), and the wires of
+# every net of the listed cells and of the cells within 2 um of them go too.
+set cleared_nets [dict create]
+set clear_file $::env(RESULTS_DIR)/5_4_eco_clear.txt
+if {[file exists $clear_file]} {
+    set margin [ord::microns_to_dbu 2.0]
+    set channel [open $clear_file]
+    set listed [split [string trim [read $channel]] "\n"]
+    close $channel
+    foreach name $listed {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            utl::error FLW 189 "5_4_eco_clear.txt names $name, which is not a cell of the block"
+        }
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] - $margin}]
+        set x1 [expr {[$box xMax] + $margin}]
+        set y0 [expr {[$box yMin] - $margin}]
+        set y1 [expr {[$box yMax] + $margin}]
+        foreach other [$block getInsts] {
+            set other_box [$other getBBox]
+            if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1
+                || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
+                continue
+            }
+            foreach iterm [$other getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set cleared_nets [$net getName] 1
+                }
+            }
+        }
+    }
+    utl::info FLW 189 "[llength $listed] cells without pin access in an earlier attempt: wires of their nets and their neighbours' go"
+}
+
+set kept 0
 set cleared 0
+set full [expr {[info exists ::env(FMS_ECO_FULL_ROUTE)] && $::env(FMS_ECO_FULL_ROUTE) == 1}]
 foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {[$net getWire] eq "NULL"} {
+        continue
+    }
+    if {$full || [dict exists $cleared_nets [$net getName]]} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
+    } else {
+        incr kept
     }
 }
-utl::info FLW 184 "wires of $cleared nets removed, their global routes kept"
+if {$full} {
+    utl::info FLW 184 "wires of $cleared nets removed, their global routes kept"
+} else {
+    utl::info FLW 188 "wires of $kept nets kept, $cleared more removed, the others routed from their global routes"
+}
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
