@@ -30,7 +30,7 @@ if {[file exists $clear_file]} {
     foreach name $listed {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
-            utl::error FLW 189 "5_4_eco_clear.txt names $name, which is not a cell of the block"
+            utl::error FLW 213 "5_4_eco_clear.txt names $name, which is not a cell of the block"
         }
         set box [$inst getBBox]
         set x0 [expr {[$box xMin] - $margin}]
@@ -53,6 +53,23 @@ if {[file exists $clear_file]} {
     }
     utl::info FLW 189 "[llength $listed] cells without pin access in an earlier attempt: wires of their nets and their neighbours' go"
 }
+
+# In trials on route_6's and route_7's repair stages every DRT-1231 of the
+# incremental route named a scan flop's SE pin, in three cells far apart,
+# each within 4 min of routing. The scan enable nets therefore lose their
+# wires in every attempt and are routed again from their global routes.
+set scan_enable_nets 0
+foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL" && ![dict exists $cleared_nets [$net getName]]} {
+        dict set cleared_nets [$net getName] 1
+        incr scan_enable_nets
+    }
+}
+utl::info FLW 210 "$scan_enable_nets scan enable nets routed again"
 
 set kept 0
 set cleared 0
