@@ -94,7 +94,7 @@ flow-route: flow-cts
 # route_eco_drt.tcl routes those nets in detail around the kept wires. A
 # cell named by DRT-1231 (a pin without access point) goes to
 # 5_4_eco_clear.txt, and the route runs again without the wires of that
-# cell's and its neighbours' nets, three attempts in all. After that, or
+# cell's and its neighbours' nets, two attempts in all. After that, or
 # after any other failure, every net is routed again from the global routes
 # (FMS_ECO_FULL_ROUTE). The result takes the place of the routed database
 # that the finish stage reads. No session that writes the database
@@ -102,15 +102,19 @@ flow-route: flow-cts
 # (runs/route_5.rst).
 FLOW_ECO := $(FLOW_RESULTS)/5_4_eco.odb
 
-$(FLOW_ECO): $(FLOW_RESULTS)/5_3_fillcell.odb
+$(FLOW_RESULTS)/5_4_eco_before.spef: $(FLOW_RESULTS)/5_3_fillcell.odb
 	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco_rcx.tcl RUN_LOG_NAME_STEM=5_4_eco_rcx run
+
+$(FLOW_RESULTS)/5_4_eco_grt.odb: $(FLOW_RESULTS)/5_4_eco_before.spef
 	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_eco_grt run
+
+$(FLOW_ECO): $(FLOW_RESULTS)/5_4_eco_grt.odb
 	rm -f $(FLOW_RESULTS)/5_4_eco_clear.txt
 	attempt=1; \
 	until $(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco_drt.tcl RUN_LOG_NAME_STEM=5_4_eco_$$attempt run; do \
 		cells=$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/]* does not have access point.*/\1/p' \
 			$(FLOW_LOGS)/5_4_eco_$$attempt.log); \
-		if [ -z "$$cells" ] || [ $$attempt = 3 ]; then \
+		if [ -z "$$cells" ] || [ $$attempt = 2 ]; then \
 			$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_SCRIPTS)/route_eco_drt.tcl RUN_LOG_NAME_STEM=5_4_eco_full \
 				FMS_ECO_FULL_ROUTE=1 run || exit 1; \
 			break; \

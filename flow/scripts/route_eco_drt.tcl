@@ -55,21 +55,26 @@ if {[file exists $clear_file]} {
 }
 
 # In trials on route_6's and route_7's repair stages every DRT-1231 of the
-# incremental route named a scan flop's SE pin, in three cells far apart,
-# each within 4 min of routing. The scan enable nets therefore lose their
-# wires in every attempt and are routed again from their global routes.
-set scan_enable_nets 0
+# incremental route named a scan flop's SE or SI pin (SE three times, in
+# cells far apart, within 4 min of routing; SI once, in the third round).
+# Hold repair puts most of its buffers on the shift paths, so the scan
+# nets beside them are the kept nets that the router rips up most. The
+# scan enable and scan input nets therefore lose their wires in every
+# attempt and are routed again from their global routes.
+set scan_nets 0
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
         continue
     }
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne "NULL" && ![dict exists $cleared_nets [$net getName]]} {
-        dict set cleared_nets [$net getName] 1
-        incr scan_enable_nets
+    foreach pin {SE SI} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && ![dict exists $cleared_nets [$net getName]]} {
+            dict set cleared_nets [$net getName] 1
+            incr scan_nets
+        }
     }
 }
-utl::info FLW 210 "$scan_enable_nets scan enable nets routed again"
+utl::info FLW 210 "$scan_nets scan enable and scan input nets routed again"
 
 set kept 0
 set cleared 0
