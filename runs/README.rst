@@ -239,6 +239,16 @@ figure through them is an estimate.
      - 85 router markers after round 11 of 16, 34 after round 12;
        stopped in round 13
      - not recorded
+   * - route_7
+     - done registers' leaf buffer beside them, flow's route of commit
+       3521139 signed off (LVS clean); repair stage routing around kept
+       wires, not finished
+     - -24.2 ps (sign-off)
+     - not recorded
+     - -56.8 ps (sign-off, no hold repair after the tree)
+     - 47
+     - 1 router marker
+     - not recorded
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -259,4 +269,5 @@ misses came from, a tree built on the extracted clock wire resistance
 (stopped at the tree stage) and the repair stage on the routed database.
 ``route_5.rst`` records the chains stitched by leaf and the crossing census,
 ``route_6.rst`` the clock edits after the tree and the repair stage's run
-inside the flow.
+inside the flow, ``route_7.rst`` the flow's route with LVS clean and the
+repair stage's route around kept wires.

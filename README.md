@@ -11,19 +11,17 @@ OpenROAD-flow-scripts and the project's own Tcl hooks.
 
 ![Routed block of route_6 (the flow's route), 324 x 83 um, the router's last 8 markers in red at bank 2's low macro](runs/routed.png)
 
-The block is **not signed off**. Its latest full sign-off run (`signoff run
-signoff/cottonwood_fms.toml --record` on route_6, the flow of commit 21ac436
-up to its detailed route, before the repair stage) ended SIGNOFF OPEN with 23
-checks passing; routing (8 markers at bank 2's low macro), LVS (2 shorts),
-slack, clocks and electrical stay open, with their figures and causes in
-`signoff/pending`, and runs/signoff.csv holds the run's figures. route_6
-adds clock edits after the tree, which brought the core reset synchronizer
-and the done registers within the port rule, and runs the repair stage
-inside `make flow-final` again; that stage's second route stood at 34 markers
-after 12 of its 16 rounds and was stopped (runs/route_6.rst). Two changes
-made after the run (the done registers' leaf buffer kept beside them, the
-split clock gates' copies evened out in the repair stage) have not been
-run through the flow to the end. Release 1.0 has not been made, since the block is not closed.
+The block is **not signed off**. Its latest sign-off run (`signoff run
+signoff/cottonwood_fms.toml` on route_7, the flow of commit 3521139 up to
+its detailed route, before the repair stage) ended SIGNOFF FAIL with 24
+checks passing: the one FAIL is a pending row for LVS, which is now clean
+and whose row is removed. Routing (1 marker at bank 2's low macro), slack
+(setup -24.2 ps, hold -56.8 ps), clocks (port skew 57.5 ps at SS) and
+electrical (60 slew pins) stay open in `signoff/pending`
+(runs/route_7.rst). The repair stage now routes only the nets it changed
+around the kept wires; its route on route_7 had not finished. The figures
+in the table below are route_6's unless marked. Release 1.0 has not been
+made, since the block is not closed.
 
 RTL freeze: the RTL is frozen at commit 4c1e897 with LANES = 8. At freeze
 the outline is a die of 323.838 x 82.620 um (26,755.5 um2) and a core of
