@@ -28,7 +28,9 @@ proc restitch_serpentine {items width} {
         set column [expr {$x / $width}]
         lappend keyed [list $column [expr {$column % 2 ? -$y : $y}] $payload]
     }
-    return [lmap entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {lindex $entry 2}]
+    # lsort is stable, so the outer sort is the first key: column, then the
+    # place along it
+    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 
 set places $::env(RESULTS_DIR)/scan_chains_place.txt

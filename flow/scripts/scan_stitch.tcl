@@ -67,8 +67,10 @@ proc serpentine {insts} {
         set along [expr {$column % 2 ? -$y : $y}]
         lappend keyed [list $column $along $inst]
     }
+    # lsort is stable, so the outer sort is the first key: column, then the
+    # place along it
     set ordered {}
-    foreach entry [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
+    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend ordered [lindex $entry 2]
     }
     return $ordered
