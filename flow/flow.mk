@@ -146,7 +146,7 @@ check-floorplan-bad:
 	! $(FLOW_ORFS) CHECK_ODB=$(FLOW_ODB) CHECK_DB=$(FLOW_WORK)/floorplan_bad.odb \
 		RUN_SCRIPT=$(FLOW_PROJECT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad run
 	for failure in "has its pins facing west" "is on the north edge" "does not follow its predecessor" \
-		"has no placement blockage"; do \
+		"chain 5: the mean step between neighbours" "has no placement blockage"; do \
 		grep -q "FAIL: .*$$failure" $(FLOW_LOGS)/check_floorplan_bad.log || { echo "missed: $$failure"; exit 1; }; \
 	done
 	@echo "check-floorplan-bad: the check failed on the damaged database, as it must"

@@ -354,10 +354,13 @@ set scan_en [[$block findBTerm scan_en] getNet]
 if {[lsort -integer [dict keys $chains]] ne {0 1 2 3 4 5 6 7}} {
     fail "chains [dict keys $chains], expected 0 to 7"
 }
+set max_mean_step 6.0
 dict for {chain flops} $chains {
     set expected_clock [expr {$chain == 7 ? "pclk" : "clk"}]
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set previous_inversions 0
+    set previous_inst ""
+    set steps 0.0
     foreach entry $flops {
         lassign $entry clock name
         set inst [$block findInst [string map {"\[" "\\\[" "\]" "\\\]"} $name]]
@@ -392,6 +395,22 @@ dict for {chain flops} $chains {
             break
         }
         set previous [[$inst findITerm QN] getNet]
+        if {$previous_inst ne ""} {
+            lassign [box_um [$previous_inst getBBox]] ax0 ay0 ax1 ay1
+            lassign [box_um [$inst getBBox]] bx0 by0 bx1 by1
+            set steps [expr {$steps + abs($ax0 + $ax1 - $bx0 - $bx1) / 2.0 + abs($ay0 + $ay1 - $by0 - $by1) / 2.0}]
+        }
+        set previous_inst $inst
+    }
+    # Chains follow the placement: neighbours in a chain sit side by side,
+    # so the mean step between them stays a few microns (a chain that runs
+    # back and forth across the block averages over 10 um)
+    if {[llength $flops] > 1} {
+        set mean_step [expr {$steps / ([llength $flops] - 1)}]
+        figure chain_${chain}_mean_step_um [format %.2f $mean_step]
+        if {$mean_step > $max_mean_step} {
+            fail "chain $chain: the mean step between neighbours is [format %.1f $mean_step] um, more than $max_mean_step"
+        }
     }
     lassign [source_through_buffers [[$block findBTerm "scan_out\[$chain\]"] getNet]] end
     if {[string match *dbITerm* $end] && [$end getNet] ne $previous} {
