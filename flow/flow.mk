@@ -44,9 +44,9 @@ FLOW_STAGES := \
 		$(FLOW_SCRIPTS)/synth_wrappers.tcl $(FLOW_SCRIPTS)/wrappers.tcl) \
 	2=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,outline.tcl regions.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl fastroute.tcl)) \
 	3=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,bank_registers.tcl scan_stitch.tcl reset_buffers.tcl reset_place.tcl supplies.tcl)) \
-	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl clock_balance.tcl scan_restitch.tcl)) \
+	4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,cts_pre.tcl cts_post.tcl clock_util.tcl clock_balance.tcl scan_restitch.tcl)) \
 	5=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,grt_pre.tcl drt_pre.tcl)) \
-	5_4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,route_eco_rcx.tcl route_eco.tcl route_eco_drt.tcl eco_util.tcl)) \
+	5_4=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,route_eco_rcx.tcl route_eco.tcl route_eco_drt.tcl eco_util.tcl clock_util.tcl)) \
 	6=$(call flow_list,$(addprefix $(FLOW_SCRIPTS)/,layer_rc.tcl))
 
 .PHONY: flow-stamp flow-stamp-record

@@ -5,6 +5,7 @@
 # (runs/route_5.rst) missed both at three places, each fixed here at its
 # cause. Sourced from cts_post.tcl.
 
+source $::env(PROJECT_DIR)/flow/scripts/clock_util.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -27,21 +28,8 @@ proc driver_iterm {net} {
 
 # A new buffer between a clock net and some of its sinks, at x y in um
 proc clock_buffer {master_name net sinks name x y} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $master_name]
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    foreach iterm $sinks {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
-    return $output
+    return [fms_clock_buffer [[ord::get_db] findMaster $master_name] $net $sinks $name \
+        [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]]
 }
 
 proc location_um {inst} {

@@ -1,5 +1,7 @@
 # Procedures of the repair stage (route_eco.tcl, route_eco_drt.tcl)
 
+source $::env(PROJECT_DIR)/flow/scripts/clock_util.tcl
+
 # A database of the stage with the flow's constraints, read from the built
 # tree, and the extraction corner
 proc eco_load {odb sdc} {
@@ -147,20 +149,7 @@ proc eco_balance_gate_copies {} {
                 set iterm
             }]
             for {set index 0} {$index < $cells} {incr index} {
-                set name "[$gate getName]_delay_$index"
-                set buffer [odb::dbInst_create $block $master $name]
-                set output [odb::dbNet_create $block ${name}_net]
-                $output setSigType CLOCK
-                [$buffer findITerm A] connect $net
-                [$buffer findITerm Y] connect $output
-                foreach iterm $loads {
-                    $iterm disconnect
-                    $iterm connect $output
-                }
-                $buffer setLocation $x $y
-                $buffer setPlacementStatus PLACED
-                $buffer setSourceType TIMING
-                set net $output
+                set net [fms_clock_buffer $master $net $loads "[$gate getName]_delay_$index" $x $y]
                 incr added
             }
             utl::info FLW 186 [format "%s: registers %.1f ps before the gate's mean of %.1f ps, delay cells: %d" \
