@@ -57,8 +57,49 @@ flop's pin: SE twice in the first round, SI once in the third. Commits
 a1b4eb5 and 3a1e09b route the scan enable and scan input nets again in
 every attempt. With them the route kept 50,755 nets' wires and passed
 its rounds without a stop: 51,919 violations after round 1, 2,729 after
-round 3, 59 in round 15. The session ended before it finished, so its
-result is neither finished nor signed off.
+round 3, 59 in round 15, and ended at 59. Every one of the 59
+lies at x = 95 to 110 um, y = 50 to 65 um, over bank 2's low macro's
+west edge, 49 of them on M6.
+
+The finish stage ran on that route, and ``signoff run
+signoff/cottonwood_fms.toml -j 5`` judged it from a checkout of commit
+b547bda without the lock beside it (lock N/A): SIGNOFF FAIL, 21 passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - flow's route
+     - repair stage's route
+   * - routing
+     - 1 marker
+     - 59 markers, 31 shorts (M6 at bank 2's low macro)
+   * - LVS
+     - clean
+     - 15 shorts (the same wires)
+   * - DRC
+     - pass
+     - 2 'M6 may not bend' at (100.42, 52.96) um
+   * - setup SS
+     - -24.2 ps, 8 endpoints
+     - -110.5 ps, 45 endpoints (input ports through new hold buffers)
+   * - hold FF
+     - -56.8 ps, 1,014 endpoints
+     - -10.4 ps, 5 endpoints
+   * - port skew SS
+     - 57.5 ps
+     - 53.9 ps (u_packer.out_q[427], 48 of 1,760 registers)
+   * - slew SS
+     - 60 pins
+     - 45 pins, 1 capacitance pin
+
+The worst setup path runs from shade_color[9] through six buffers that
+hold repair put on the input, the first of them (hold17475, HB4) driving
+14.3 fF at 271 ps slew: the repair session timed its new nets with
+placement parasitics, and in the congested corner their routes came out
+longer. The markers' nets are mostly 2-pin nets from the repair and
+placement stages that run 40 to 130 um east to west (for example
+net5825 from x = 48.2 to 177.2 um), and scan input nets.
 
 Bank read registers (trial to global route)
 -------------------------------------------
