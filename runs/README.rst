@@ -249,6 +249,42 @@ figure through them is an estimate.
      - 47
      - 1 router marker
      - not recorded
+   * - route_7, repair stage
+     - route_7's routed database through the repair stage, its route
+       around the kept wires finished
+     - -110.5 ps (sign-off)
+     - not recorded
+     - -10.4 ps (sign-off)
+     - not reported
+     - 59 router markers, 31 shorts; deck: 2 markers
+     - 11,105 um2 of cells
+   * - route_8
+     - scan chains in placement order (commit d025d7b), bank read
+       registers in their channels; flow's route of commit d1c66b0
+     - -3.5 ps (sign-off)
+     - not recorded
+     - -7.0 ps (sign-off, no hold repair after the tree)
+     - 0
+     - 0 router markers after 7 rounds; deck clean
+     - 10,352 um2 of cells
+   * - route_8, repair stage
+     - make flow-final on commit d1c66b0: the repair stage and its route
+       around the kept wires; every check of sign-off passes
+     - +23.6 ps (sign-off)
+     - 0
+     - +10.8 ps (sign-off)
+     - not reported
+     - 0 router markers; deck clean
+     - 10,766.8 um2 of cells
+   * - release_1_0
+     - make signoff on commit 9ff29a3 from a clean checkout, 14 threads:
+       SIGNOFF PASS
+     - +26.2 ps (sign-off)
+     - 0
+     - +9.3 ps (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 10,771 um2 of cells, 61.5%
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -270,4 +306,8 @@ misses came from, a tree built on the extracted clock wire resistance
 ``route_5.rst`` records the chains stitched by leaf and the crossing census,
 ``route_6.rst`` the clock edits after the tree and the repair stage's run
 inside the flow, ``route_7.rst`` the flow's route with LVS clean and the
-repair stage's route around kept wires.
+repair stage's route around kept wires, ``route_8.rst`` the scan chains
+put in placement order, which took the global route's overflow to 0 and
+let every check of sign-off pass after the repair stage.
+``release_1_0.rst`` records the release run. ``routed.png`` is its final
+database, drawn by the same target.

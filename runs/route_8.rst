@@ -22,8 +22,10 @@ of them were longer than 40 um, up to 244 um.
 Both serpentine procedures (``scan_stitch.tcl`` after global placement and
 ``scan_restitch.tcl`` after the tree) sorted their keys with two ``lsort``
 calls, the column first and the place along it second. ``lsort`` is
-stable, so the second sort is the first key: the chains were ordered by y
-alone, back and forth across the whole slice or block. Commit d025d7b
+stable, so the second sort became the first key. The flops were ordered
+by height (those of odd columns first, top down, then the others bottom
+up), and each chain ran back and forth across its whole slice of the
+block. Commit d025d7b
 swaps the two sorts. Re-ordering route_7's own tree-stage chains with the
 corrected procedure on its global-route database (same flops, same
 leaves, nothing else changed) gave 47,746 um and 30 connections over
@@ -107,3 +109,54 @@ A trial of the repair session alone, with 5 ps of setup and 5 ps of hold
 margin in place of 20 and 15, on the same flow's route: 154 cells added,
 318 nets to route again, and setup +5.1 ps, hold +5.0 ps before routing.
 It was not routed.
+
+Sign-off of the repair stage's route
+------------------------------------
+
+``signoff run signoff/cottonwood_fms.toml -j 8 --record`` on the finished
+database of ``make flow-final``, from the checkout of commit d1c66b0 with
+the lock beside it: SIGNOFF FAIL with 24 checks passing, where the only
+failures were the four pending rows (routing, slack, clocks, electrical),
+under which nothing failed any more. Commit 9ff29a3 removes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - flow's route
+     - repair stage's route
+   * - routing
+     - 0 markers
+     - 0 markers, 0 shorts, 0 opens
+   * - DRC, LVS
+     - clean
+     - clean
+   * - setup SS (func)
+     - -3.5 ps, 1 endpoint
+     - +23.6 ps (blend_ready to a packer clock-gate enable)
+   * - hold FF (func and shift)
+     - -7.0 ps, 52 endpoints
+     - +10.8 ps
+   * - port skew SS, FF
+     - 39.5, 29.8 ps
+     - 35.0, 27.4 ps (limit 50)
+   * - clock slew TT
+     - pass
+     - 42.3 ps (limit 60)
+   * - slew SS, FF
+     - 40 and 44 pins over
+     - 0 pins over; worst 258 and 247 ps
+   * - capacitance
+     - pass
+     - 0 pins over
+   * - static IR drop
+     - pass
+     - VDD 2.32%, VSS 2.37% (limit 3%), at the survival macro
+   * - wire length, cell area
+     - 591,210 um, 10,352 um2
+     - 606,525 um, 10,767 um2
+
+The own checks, the views and ``make signoff`` from a clean checkout
+were not run on this database; the release run does that on commit
+9ff29a3 (``release_1_0.rst``), whose final database is the one shown in
+``routed.png``.
