@@ -50,8 +50,10 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 177 "[llength $gates] clock gates timed"
 
+# Macros in name order: the handles' own order follows memory addresses
 set index 0
-foreach inst [lsort -unique [lmap entry $::fms_macro_clocks {lindex $entry 0}]] {
+set macro_names [lsort -unique [lmap entry $::fms_macro_clocks {[lindex $entry 0] getName}]]
+foreach inst [lmap name $macro_names {$block findInst $name}] {
     set pins {}
     foreach entry $::fms_macro_clocks {
         lassign $entry macro pin root
