@@ -57,7 +57,7 @@ flow-stamp-record:
 	STAMP_RECORD=1 sh $(FLOW_SCRIPTS)/stamp.sh $(FLOW_WORK) $(FLOW_RESULTS) $(FLOW_STAGES)
 
 .PHONY: flow-synth ci-place flow-place flow-gate check-floorplan check-floorplan-bad \
-	flow-report flow-groute flow-crossings flow-picture flow-clean flow-cts flow-grt flow-route flow-eco flow-final
+	flow-report flow-groute flow-crossings flow-picture flow-clean flow-hold-census flow-digest flow-cts flow-grt flow-route flow-eco flow-final
 
 flow-synth: flow-stamp
 	$(FLOW_ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)" synth
@@ -175,6 +175,20 @@ FLOW_MARKERS ?=
 flow-picture:
 	CHECK_ODB=$(FLOW_ODB) RESULTS_DIR=$(FLOW_RESULTS) PICTURE=$(FLOW_PICTURE) MARKERS=$(FLOW_MARKERS) \
 		openroad -no_init -threads $(FLOW_THREADS) -python -exit $(FLOW_DIR)/scripts/layout_picture.py
+
+# Hold buffers by the path that each fixes: the tree stage's, then those
+# that the repair stage added
+flow_census = HOLD_CENSUS_ODB=$(FLOW_RESULTS)/$(1) HOLD_CENSUS_KNOWN=$(2) \
+	HOLD_CENSUS_LIST=$(FLOW_WORK)/hold_$(basename $(1)).txt \
+	$(FLOW_ORFS) RUN_SCRIPT=$(FLOW_DIR)/scripts/hold_census.tcl RUN_LOG_NAME_STEM=hold_census_$(basename $(1)) run
+
+flow-hold-census:
+	$(call flow_census,4_cts.odb,)
+	$(call flow_census,5_4_eco_grt.odb,$(FLOW_WORK)/hold_4_cts.txt)
+
+# Digest of each stage's database, for comparing two runs of one commit
+flow-digest:
+	sh $(FLOW_SCRIPTS)/digest.sh $(FLOW_RESULTS) | tee $(FLOW_WORK)/digest.txt
 
 flow-clean:
 	rm -rf $(FLOW_WORK)
