@@ -120,8 +120,17 @@ estimate_parasitics -placement
 # The copies of the clock gates load their enable nets anew, so slew and
 # capacitance are repaired ahead of timing. Scan shift paths between
 # branches of the gated tree need more hold buffers than the default cap of
-# 20% of the instances allows.
+# 20% of the instances allows. Hold repair may use the kit's delay cells
+# (HB*), which the platform's dont-use list bars: on release 1.0's tree
+# BUFx2 strings took 7,806 cells where the delay cells take 3,746.
 repair_design_helper
-repair_timing_helper -max_buffer_percent 35
+if {![info exists ::env(FMS_TREE_HOLD_CELLS)] || $::env(FMS_TREE_HOLD_CELLS)} {
+    repair_timing_helper -setup
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+    repair_timing_helper -hold -max_buffer_percent 35
+    set_dont_use $::env(DONT_USE_CELLS)
+} else {
+    repair_timing_helper -max_buffer_percent 35
+}
 detailed_placement
 global_connect

@@ -55,46 +55,6 @@ proc eco_slack_report {label} {
     report_checks -path_delay max -group_path_count 5 -format end
 }
 
-# Register clock pins below a clock net, through the tree's buffers
-proc eco_clock_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[string match BUF* [[$inst getMaster] getName]]} {
-                set output [[$inst findITerm Y] getNet]
-                if {$output ne "NULL"} {
-                    lappend nets $output
-                }
-            } else {
-                lappend sinks $iterm
-            }
-        }
-    }
-    return $sinks
-}
-
-# Mean late arrival of a list of clock pins, in ps
-proc eco_mean_arrival {iterms} {
-    set sum 0.0
-    set count 0
-    foreach iterm $iterms {
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq "NULL" || $pin eq ""} {
-            continue
-        }
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-    }
-    return [list $count [expr {$count ? $sum / $count : 0.0}]]
-}
-
 # The copies of a split clock gate (cts_pre.tcl) differ once routed: on
 # route_6 the packer's output gate's copies spread over 88 ps at SS, and
 # copy 3, 44 ps before the port registers' mean, broke the port rule,
@@ -124,7 +84,7 @@ proc eco_balance_gate_copies {} {
             if {$net eq "NULL"} {
                 continue
             }
-            lassign [eco_mean_arrival [eco_clock_sinks $net]] count mean
+            lassign [fms_mean_arrival [fms_clock_sinks $net]] count mean
             if {$count == 0} {
                 continue
             }

@@ -43,13 +43,14 @@ utl::info FLW 187 "[eco_balance_gate_copies] delay cells at early clock gate cop
 # is larger than a plain buffer's at the fast corner.
 # The second route moves the slack again: on route_5 the repaired database,
 # at +0.9 ps setup and +10.0 ps hold here, timed at -14.5 and -3.1 ps once
-# routed and extracted. The stage therefore repairs to 20 ps of setup and
-# 15 ps of hold. On route_6 setup repair then resized 12 cells, and a
-# second trial with the flow's setup margin still sent 8,604 nets back to
-# the router (8,719 with it): the hold repair's 1,938 buffers there were
-# 4,362 HB4 cells in the database.
+# routed and extracted, so the stage repairs to 20 ps of setup. Hold was
+# repaired to 15 ps until release 1.0, where this stage's estimate of
+# +15.0 ps met +10.8 ps in route_8's sign-off and +9.3 ps in the release's,
+# a gap of at most 5.7 ps once the extraction order was fixed. The margin
+# is that gap and 4 ps more, since the 15 ps margin put 4,052 cells on
+# 3,592 endpoints and sent 7,321 nets back to the router (release 1.0).
 set ::env(SETUP_SLACK_MARGIN) 20
-set ::env(HOLD_SLACK_MARGIN) 15
+set ::env(HOLD_SLACK_MARGIN) 10
 repair_design_helper
 repair_timing_helper
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
