@@ -56,6 +56,12 @@ export SLEW_MARGIN = 20
 
 # Clock tree: the register files join the register tree after it is built,
 # and the port budgets are read again from the built tree before repair
+# The tree's buffers are BUFx16f below a BUFx24 root. The stock choice,
+# BUFx24 throughout, took 19.0 mW of clock power at SS in the tree stage's
+# estimate, BUFx16f 16.5 mW, and its registers need 3,417 hold cells in
+# place of 3,746 (runs/release_1_1.rst).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list BUFx16f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

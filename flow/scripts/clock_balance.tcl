@@ -133,8 +133,4 @@ foreach net [$block getNets] {
     }
 }
 utl::info FLW 204 "$split clock leaf splits"
-# 4. Gated branches brought to the latest gate's arrival (clock_util.tcl)
-if {![info exists ::env(FMS_BALANCE_GATES)] || $::env(FMS_BALANCE_GATES)} {
-    fms_balance_gates
-}
 detailed_placement

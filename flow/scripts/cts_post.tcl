@@ -122,15 +122,12 @@ estimate_parasitics -placement
 # branches of the gated tree need more hold buffers than the default cap of
 # 20% of the instances allows. Hold repair may use the kit's delay cells
 # (HB*), which the platform's dont-use list bars: on release 1.0's tree
-# BUFx2 strings took 7,806 cells where the delay cells take 3,746.
+# BUFx2 strings took 7,806 cells where the delay cells took 3,746
+# (runs/release_1_1.rst).
 repair_design_helper
-if {![info exists ::env(FMS_TREE_HOLD_CELLS)] || $::env(FMS_TREE_HOLD_CELLS)} {
-    repair_timing_helper -setup
-    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-    repair_timing_helper -hold -max_buffer_percent 35
-    set_dont_use $::env(DONT_USE_CELLS)
-} else {
-    repair_timing_helper -max_buffer_percent 35
-}
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+repair_timing_helper -hold -max_buffer_percent 35
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 global_connect
