@@ -213,6 +213,20 @@ the clock path that registers on different branches do not share. Hold
 repair needed about half the buffers once the gated trees were local (cts_4
 and cts_5 in the run records).
 
+The tree is built from BUFx16f cells below a BUFx24 root. BUFx24 throughout
+cost about 13% more clock power for the same skew, and BUFx12 left long
+leaf wires too slow. Hold is repaired twice: at the tree stage on placement
+parasitics with 10 ps of margin, and in the repair stage on the extracted
+routed database with 10 ps, which is the largest gap that we measured
+between that stage's estimate and sign-off (5.7 ps) with 4 ps to spare.
+Both repairs may use the kit's HB delay cells, so one cell takes the place
+of a string of buffers. Most hold cells sit where the ports' minimum input
+delay of 0 or the macros' 50 ps hold requires delay, and where the branches
+of two clock gates differ in arrival (cts_3 in the run records). Delaying
+the early branches to match the late ones cost more hold cells than it
+saved, because it lengthens the clock path that launch and capture do not
+share.
+
 Configuration crosses from ``pclk`` to ``clk`` by a request/acknowledge
 handshake with held data, and core status crosses back the same way. Each
 handshake signal passes a two-flop synchronizer, and the held data is sampled
