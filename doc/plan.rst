@@ -217,8 +217,8 @@ The tree is built from BUFx16f cells below a BUFx24 root. BUFx24 throughout
 cost about 13% more clock power for the same skew, and BUFx12 left long
 leaf wires too slow. Hold is repaired twice: at the tree stage on placement
 parasitics with 10 ps of margin, and in the repair stage on the extracted
-routed database with 10 ps, which is the largest gap that we measured
-between that stage's estimate and sign-off (5.7 ps) with 4 ps to spare.
+routed database with 14 ps, which is the largest gap that we measured
+between that stage's estimate and sign-off (10 ps) with 4 ps to spare.
 Both repairs may use the kit's HB delay cells, so one cell takes the place
 of a string of buffers. Most hold cells sit where the ports' minimum input
 delay of 0 or the macros' 50 ps hold requires delay, and where the branches

@@ -285,6 +285,24 @@ figure through them is an estimate.
      - 0
      - 0 router markers; deck clean
      - 10,771 um2 of cells, 61.5%
+   * - cts_3, x3
+     - release 1.0's placement, tree stage with HB delay cells for hold,
+       and global route
+     - +3.7 ps
+     - 0
+     - -3.2 ps (3,746 hold cells at the tree stage)
+     - 0
+     - not run
+     - 10,301.9 um2 of cells
+   * - cts_3, c4
+     - as x3 with a tree of BUFx16f below a BUFx24 root (commit 4eda7a3),
+       and global route
+     - +3.9 ps
+     - 0
+     - -1.7 ps (3,417 hold cells at the tree stage)
+     - 0
+     - not run
+     - 10,151.6 um2 of cells
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -309,5 +327,6 @@ inside the flow, ``route_7.rst`` the flow's route with LVS clean and the
 repair stage's route around kept wires, ``route_8.rst`` the scan chains
 put in placement order, which took the global route's overflow to 0 and
 let every check of sign-off pass after the repair stage.
-``release_1_0.rst`` records the release run. ``routed.png`` is its final
+``release_1_0.rst`` records the release run. ``cts_3.rst`` counts the hold
+cells by path and records the tree-stage trials that followed. ``routed.png`` is its final
 database, drawn by the same target.

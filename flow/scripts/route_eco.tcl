@@ -43,14 +43,16 @@ utl::info FLW 187 "[eco_balance_gate_copies] delay cells at early clock gate cop
 # is larger than a plain buffer's at the fast corner.
 # The second route moves the slack again: on route_5 the repaired database,
 # at +0.9 ps setup and +10.0 ps hold here, timed at -14.5 and -3.1 ps once
-# routed and extracted, so the stage repairs to 20 ps of setup. Hold was
-# repaired to 15 ps until release 1.0, where this stage's estimate of
-# +15.0 ps met +10.8 ps in route_8's sign-off and +9.3 ps in the release's,
-# a gap of at most 5.7 ps once the extraction order was fixed. The margin
-# is that gap and 4 ps more, since the 15 ps margin put 4,052 cells on
-# 3,592 endpoints and sent 7,321 nets back to the router (release 1.0).
+# routed and extracted, so the stage repairs to 20 ps of setup. The hold
+# margin is the largest gap measured between this stage's estimate and
+# sign-off, and 4 ps more. Release 1.0 repaired to 15 ps, read +10.8 ps
+# in route_8's sign-off and +9.3 ps in its own (gaps of 4.2 and 5.7 ps),
+# and put 4,052 cells on 3,592 endpoints. With 10 ps, commit 4eda7a3's
+# clean run read 0.0 ps at u_crossbar.fmask_back_q[38], whose capture
+# clock passes two delay cells that eco_balance_gate_copies had placed,
+# so the gap is 10 ps and the margin 14 ps (runs/release_1_1.rst).
 set ::env(SETUP_SLACK_MARGIN) 20
-set ::env(HOLD_SLACK_MARGIN) 10
+set ::env(HOLD_SLACK_MARGIN) 14
 repair_design_helper
 repair_timing_helper
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
