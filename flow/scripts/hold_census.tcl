@@ -160,31 +160,34 @@ proc unit_of {name} {
     return [regsub -all {\\?\[[0-9]+\\?\]} [lindex [split $name .] 0] {[]}]
 }
 
+proc any_named {cells pattern} {
+    foreach cell $cells {
+        if {[string match $pattern [$cell getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The string that a buffer belongs to, from its first buffer: where it
 # starts and where it ends
+proc cells_and_ports {found} {
+    set cells {}
+    set ports 0
+    dict for {name entry} $found {
+        if {[lindex $entry 0] eq "port"} {
+            incr ports
+        } else {
+            lappend cells [lindex $entry 1]
+        }
+    }
+    return [list $cells $ports]
+}
+
 proc class_of {starts ends} {
-    set start_cells {}
-    set start_ports 0
-    dict for {name entry} $starts {
-        if {[lindex $entry 0] eq "port"} {
-            incr start_ports
-        } else {
-            lappend start_cells [lindex $entry 1]
-        }
-    }
-    set end_cells {}
-    set end_ports 0
-    set scan 0
-    dict for {name entry} $ends {
-        if {[lindex $entry 0] eq "port"} {
-            incr end_ports
-        } else {
-            lappend end_cells [lindex $entry 1]
-            if {[string match */SI $name]} {
-                incr scan
-            }
-        }
-    }
+    lassign [cells_and_ports $starts] start_cells start_ports
+    lassign [cells_and_ports $ends] end_cells end_ports
+    set scan [llength [lsearch -all -glob [dict keys $ends] */SI]]
     if {$scan > 0 && $scan == [llength $end_cells]} {
         set leaves [lsort -unique [lmap cell [concat $start_cells $end_cells] {clock_net_of $cell}]]
         if {[llength $leaves] == 1} {
@@ -208,34 +211,10 @@ proc class_of {starts ends} {
             return "macro read data"
         }
     }
-    set from_bank 0
-    foreach cell $start_cells {
-        if {[string match u_store.*data_q* [$cell getName]]} {
-            incr from_bank
-        }
-    }
-    set to_crossbar 0
-    foreach cell $end_cells {
-        if {[string match u_crossbar.* [$cell getName]]} {
-            incr to_crossbar
-        }
-    }
-    if {$from_bank > 0 && $to_crossbar > 0} {
+    if {[any_named $start_cells u_store.*data_q*] && [any_named $end_cells u_crossbar.*]} {
         return "bank read registers to the wire stage"
     }
-    set from_back 0
-    foreach cell $start_cells {
-        if {[string match u_crossbar.*back_q* [$cell getName]]} {
-            incr from_back
-        }
-    }
-    set to_lane 0
-    foreach cell $end_cells {
-        if {[string match g_lane* [$cell getName]]} {
-            incr to_lane
-        }
-    }
-    if {$from_back > 0 && $to_lane > 0} {
+    if {[any_named $start_cells u_crossbar.*back_q*] && [any_named $end_cells g_lane*]} {
         return "crossbar return to the lanes"
     }
     return "other"
