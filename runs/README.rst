@@ -303,6 +303,25 @@ figure through them is an estimate.
      - 0
      - not run
      - 10,151.6 um2 of cells
+   * - release_1_1, first run
+     - make signoff on commit 4eda7a3 from a clean checkout, 14 threads:
+       FAIL (hold -0.04 ps at one endpoint, record); its make flow-final
+       twin gave the same databases
+     - +31.4 ps (sign-off)
+     - 0
+     - -0.04 ps (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 10,070 um2 of cells, 58.8%
+   * - release_1_1
+     - make signoff on commit 368dc27 from a clean checkout, 14 threads:
+       SIGNOFF PASS
+     - +32.2 ps (sign-off)
+     - 0
+     - +10.8 ps (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 10,178 um2 of cells, 59.2%
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -327,6 +346,7 @@ inside the flow, ``route_7.rst`` the flow's route with LVS clean and the
 repair stage's route around kept wires, ``route_8.rst`` the scan chains
 put in placement order, which took the global route's overflow to 0 and
 let every check of sign-off pass after the repair stage.
-``release_1_0.rst`` records the release run. ``cts_3.rst`` counts the hold
-cells by path and records the tree-stage trials that followed. ``routed.png`` is its final
-database, drawn by the same target.
+``release_1_0.rst`` records release 1.0's run. ``cts_3.rst`` counts the hold
+cells by path and records the tree-stage trials that followed, and
+``release_1_1.rst`` the two runs of release 1.1 and their twin.
+``routed.png`` is release 1.1's final database, drawn by the same target.

@@ -9,14 +9,20 @@ rewrites the fragment mask, at one pixel per lane per cycle on eight lanes.
 It is one flat block in ASAP7 at 1.0 GHz, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed block of release 1.0, 324 x 83 um: macros in dark red with their pin edge in yellow, scan flops in blue, logic in grey, buffers in green](runs/routed.png)
+![Routed block of release 1.1, 324 x 83 um: macros in dark red with their pin edge in yellow, scan flops in blue, logic in grey, buffers in green](runs/routed.png)
 
-Release 1.0 is commit 9ff29a3. `make signoff FLOW_THREADS=14` from a clean
-checkout of it ended **SIGNOFF PASS** (29 checks passed, 5 not applicable),
-with the project's own checks and the hand-off views passing and
-`signoff/pending` empty. The run took 1 h 58 min from synthesis to the
-verdict (runs/release_1_0.rst). The figures below are that run's unless a
-row names another commit.
+Release 1.1 is commit 368dc27. `make signoff FLOW_THREADS=14` from a clean
+checkout of it ended **SIGNOFF PASS** (29 checks passed, 5 not applicable), with the project's
+own checks and the hand-off views passing and `signoff/pending` empty. The
+run took 2 h 4 min from synthesis to the verdict (runs/release_1_1.rst). The
+figures below are that run's unless a row names another commit. Against
+release 1.0 it builds the clock tree from smaller buffers and repairs hold
+with the kit's delay cells, which takes the hold cells from 11,858 to
+4,978 and the workload power from 206.3 to 201.1 mW.
+
+Release 1.0 is commit 9ff29a3 (runs/release_1_0.rst). It is rebuilt from a
+clean checkout of that commit with the same command, `git checkout 9ff29a3`
+and `make signoff FLOW_THREADS=14`.
 
 RTL freeze: the RTL is frozen at commit 4c1e897 with LANES = 8. At freeze
 the outline is a die of 323.838 x 82.620 um (26,755.5 um2) and a core of
@@ -31,22 +37,24 @@ flops and the macros fill to 52%. The final database of route_3 holds
 | throughput, workload with non-conflicting tiles | at least 1 pixel per lane per cycle | 1.000 | bench `workload` (signoff goal) |
 | lane-to-bank-to-lane read | at most 7 cycles, equal at every bank | 6 at all 32 lane and bank pairs (spread 0), measured over the whole loop on the RTL and from the bank side on the netlists; a copy with one more return stage measures 7 and fails | bench `latency` (signoff goal) and `make read-loop`, `make read-loop-bad`, commit c5dce30 |
 | tile hazard check against 16 tiles | one cycle | one cycle: no cycle lost over 48 full-rate passes, 24 hits covering all 16 slots with a same-cycle done and 24 new tiles with a same-cycle release | bench `hazard_check` (figure `hazard_check_cycles` = 1) |
-| cells | about 50,000 (ceiling 100,000) | 53,305 synthesized at LANES = 8 (50,056 logic cells); 70,929 on the final database | signoff `size`, `make figures` |
-| utilization | 52% at the start | 52.0% at the floorplan, 61.5% final | `make figures` |
-| SLVT share | at most 25% of cells | 1.01% (716 of 70,929) | `make figures` |
-| clock skew and insertion at the registers and SRAM clock pins | | registers 334.9 to 444.7 ps at SS (skew 109.9 ps), 175.2 to 231.8 ps at FF; SRAMs 335.6 to 369.3 ps at SS; port skew 35.2 ps at SS (limit 50); clock slew 42.9 ps at TT (limit 60) | `make figures`, signoff `clocks` |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +26.2 ps | signoff `slack` |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +9.3 ps (func and shift) | signoff `slack` |
-| slew and capacitance | 320 ps, the Liberty limits | 0 pins over (worst slew 261 ps at SS) | signoff `electrical` |
-| global route | no overflow | 0 (route_7: 47, route_3: 342, at bank 2's low macro) | runs/release_1_0.rst, runs/route_8.rst |
+| cells | about 50,000 (ceiling 100,000) | 53,305 synthesized at LANES = 8 (50,056 logic cells); 64,040 on the final database (release 1.0: 70,929) | signoff `size`, `make figures` |
+| utilization | 52% at the start | 52.0% at the floorplan, 59.2% final | `make figures` |
+| SLVT share | at most 25% of cells | 1.32% (845 of 64,040) | `make figures` |
+| clock skew and insertion at the registers and SRAM clock pins | | registers 318.2 to 410.1 ps (91.9) at SS, 156.9 to 212.0 ps (55.1) at FF (release 1.0: 109.9 and 56.6 ps of spread); SRAMs 306.7 to 350.6 ps at SS; port skew 34.2 ps at SS (limit 50); clock slew 37.7 ps at TT (limit 60). The register spread at SS is above the 60 ps that the block's size should allow (see below) | `make figures`, signoff `clocks` |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +32.2 ps | signoff `slack` |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +10.8 ps (func and shift) | signoff `slack` |
+| slew and capacitance | 320 ps, the Liberty limits | 0 pins over (worst slew 254 ps at SS) | signoff `electrical` |
+| global route | no overflow | 0 (route_7: 47, route_3: 342, at bank 2's low macro) | runs/release_1_1.rst, runs/route_8.rst |
 | detailed route | no violation | 0 after the flow's route and after the repair stage's route | signoff `routing` |
-| static IR drop | 3% per rail, 2.5 mW per macro | VDD 2.32%, VSS 2.37% | signoff `ir` |
-| DRC and LVS | clean | clean | signoff `drc`, `lvs` |
+| static IR drop | 3% per rail, 2.5 mW per macro | VDD 2.31%, VSS 2.37% | signoff `ir` |
+| DRC and LVS | clean | clean; the DRC deck ran on the 60 of the die's 297 windows of 10 um that the command samples, and the other windows were not run | signoff `drc`, `lvs` |
 | equivalence | proved | pass on the synthesized and final netlists | signoff `equiv` |
 | gate-level bench | passes on both netlists | pass | signoff `gatesim` |
 | structure and crossings | clean or listed | pass | signoff `structure`, `crossings` |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), control 95% (19 of 20) | signoff `mutants` (survivors in the verification plan) |
 | coverage | 90% of lines and branches | lines 100%, branches 99.5% | signoff `coverage` |
+| hold cells | | 3,417 at the tree stage and 1,561 in the repair stage, 4,978 in all (release 1.0: 7,806 and 4,052) | `make flow-hold-census`, runs/release_1_1.rst |
+| workload power | | 201.1 mW: clock network 24.4, registers 21.1, combinational 11.3, macros 144.2 (release 1.0: 206.3 mW, clock 28.0, combinational 12.9) | signoff `power` |
 | four-state reset (own check) | no control output unknown after reset | pass on the RTL and the final netlist | `make four-state` |
 | scan chains (own check) | every chain shifts a pattern through | pass on the final database (8 chains, up to 1,979 flops) | `make scan-flush` |
 | floorplan and scan targets (own check) | as the plan | pass on the placed database, chains' mean step 1.80 to 2.32 um | `make check-floorplan`, CI |
@@ -62,18 +70,25 @@ reference model, the bench with both required figures, mutants and
 coverage, constraints for both modes, synthesis, scan insertion and
 stitching, the macro-row floorplan, pins, macros and power grid,
 placement, the clock tree, routing, the repair stage on extracted
-parasitics, the hand-off views, the integration notes and release 1.0.
+parasitics, the hand-off views, the integration notes, release 1.0 and
+release 1.1. Two runs of one commit from an empty build at 14 threads
+gave the same database at every stage (runs/release_1_1.rst), so a figure
+here can be rebuilt from its commit at that thread count.
 
 Open:
 
-- The tree stage numbers the macros' clock buffers in the order of their
-  database handles, which follows memory addresses, so two runs of one
-  commit can differ from the tree stage on (release 1.0 against route_8).
-  The commit after the release sorts the macros by name. It has not been
-  through a full run.
-- The repair stage adds about 4,000 hold buffers and sends about 7,300
-  nets back to the router, since it repairs to 15 ps of hold margin. A
-  trial with 5 ps touched 318 nets (runs/route_8.rst). It was not routed.
+- The register clock arrivals at SS spread over 91.9 ps (318.2 to 410.1 ps), above the
+  60 ps that the block's size should allow. The spread lies between the
+  branches of different clock gates. Delay chains that brought every
+  gate's registers to the latest gate cut it at the tree stage but added
+  hold cells, through the longer clock path that launch and capture do
+  not share, and the tree builder's level balancing changed nothing
+  (runs/cts_3.rst).
+- The tree stage's hold margin stays at 10 ps, the flow's setting, while
+  its estimate and the routed, extracted figure differ by 18.4 ps (the
+  first run of release 1.1 read -8.4 ps before the repair stage). A
+  larger margin would move hold cells from the repair stage to the tree
+  stage, and no run has shown that it saves cells in all.
 
 ## Layout of the repository
 
@@ -118,16 +133,15 @@ four-state reset, scan flush, figures, and each of them on its bad input),
 builds the hand-off views with their check (`make views`) and then runs
 every check of `signoff run signoff/cottonwood_fms.toml`. Misses stand in
 `signoff/pending`. On 14 threads (`make signoff FLOW_THREADS=14`) it takes
-about 2 h: synthesis to global route 25 min, the flow's detailed route
-32 min, the repair stage 24 min, the finish stage 6 min, and the own
-checks, views and sign-off 31 min (runs/release_1_0.rst). The default is 8 threads, and a run repeats
-exactly only at the same thread count.
+2 h 4 min: synthesis to global route 23 min, the flow's detailed route 28 min, the repair stage 41 min, the finish stage 2 min, and the own checks, views and sign-off 30 min (runs/release_1_1.rst). The default is 8 threads. Two runs at one
+thread count give the same database at every stage, and the tree stage and
+global route also came out the same at 4 and 10 threads.
 `make views` writes the hand-off views (GDS, LEF, Liberty for the slow and
 fast corners, netlist, SPEF, SDC for both modes) to `build/views/`.
 
 Other targets: `make flow-place`, `flow-cts`, `flow-route`, `flow-eco`
 (repair on extracted parasitics and a second route, part of `flow-final`),
-`make flow-crossings FLOW_ODB=5_1_grt.odb` (the nets across the overflow
+`make flow-digest` (a digest of each stage's database, for comparing two runs), `make flow-hold-census` (the hold cells of the tree and repair stages by the path that each fixes), `make flow-crossings FLOW_ODB=5_1_grt.odb` (the nets across the overflow
 columns by source and layer), `flow-final` (each
 stage is redone only when the content of its inputs changes),
 `make doc-tables TABLES_RUN=... TABLES_COMMIT=...` (the generated tables of
