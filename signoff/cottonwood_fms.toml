@@ -38,8 +38,15 @@ to_ns = "workload_end_ns"
 # Structure
 [[allow]]
 what = "constant_output"
-names = ["blend_fmask"]
-reason = "the compaction puts sample 0 in slot 0 and sample 1 in slot 0 or 1, so bits 0, 1 and 3 of each pixel's fragment mask are always 0 (interface specification, merge rule 3)"
+names = [
+    "blend_fmask[0]", "blend_fmask[1]", "blend_fmask[3]", "blend_fmask[8]",
+    "blend_fmask[9]", "blend_fmask[11]", "blend_fmask[16]", "blend_fmask[17]",
+    "blend_fmask[19]", "blend_fmask[24]", "blend_fmask[25]", "blend_fmask[27]",
+    "blend_fmask[32]", "blend_fmask[33]", "blend_fmask[35]", "blend_fmask[40]",
+    "blend_fmask[41]", "blend_fmask[43]", "blend_fmask[48]", "blend_fmask[49]",
+    "blend_fmask[51]", "blend_fmask[56]", "blend_fmask[57]", "blend_fmask[59]"
+]
+reason = "the compaction puts sample 0 in slot 0 and sample 1 in slot 0 or 1, so bits 0, 1 and 3 of each pixel's fragment mask (bits 8x, 8x+1 and 8x+3 of pixel x) are always 0 (interface specification, merge rule 3)"
 
 [[allow]]
 what = "unread_input"
