@@ -38,7 +38,8 @@ module cottonwood_fms #(
 );
 
     // Resets. Each synchronized reset clears the synchronizer flops asynchronously
-    // and every other control flop synchronously.
+    // and every other control flop synchronously. The APB side's copy of
+    // config_needed has no reset.
     /* verilator lint_off SYNCASYNCNET */
     logic core_rst_n;
     logic apb_rst_n;

@@ -42,9 +42,11 @@ module fms_apb (
         .q     (config_acknowledge_sync)
     );
 
+    // Left out of the APB reset: pclk runs while presetn is low, so the copy follows
+    // the core through that reset, and CORE_READY never reads a cleared copy
     fms_sync u_config_needed_sync (
         .clk   (pclk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (config_needed),
         .q     (config_needed_sync)
     );
@@ -159,7 +161,9 @@ module fms_apb (
         end
     end
 
-    assign config_request = request_q;
+    // The request falls as soon as the APB reset asserts, so the core takes no
+    // request while this side is in reset
+    assign config_request = request_q & rst_n;
 
     // Status receiver
     always_ff @(posedge pclk) begin
@@ -176,6 +180,7 @@ module fms_apb (
         end
     end
 
-    assign status_acknowledge = status_acknowledge_q;
+    // The acknowledge falls as soon as the core-alive flag does
+    assign status_acknowledge = status_acknowledge_q & core_alive;
 
 endmodule

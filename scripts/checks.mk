@@ -40,6 +40,17 @@ checks-bad:
 		$(addprefix $(CHECKS_BAD)/,$(CHECKS_RTL)) > $(CHECKS_BAD)/four_state_rtl.log
 	grep -m1 "FAIL: blend_valid is x" $(CHECKS_BAD)/four_state_rtl.log
 
+	# Four-state: RTL whose configuration request is not gated by the APB reset,
+	# which the core takes at the pclk offsets whose first edge comes late
+	rm -rf $(CHECKS_BAD)/rtl_ungated && mkdir -p $(CHECKS_BAD)/rtl_ungated
+	cp $(addprefix $(CHECKS_PROJECT)/,$(CHECKS_RTL)) $(CHECKS_BAD)/rtl_ungated/
+	sed -i -f $(CHECKS_PROJECT)/tests/cases/four_state_apb_request_ungated.sed $(CHECKS_BAD)/rtl_ungated/fms_apb.sv
+	! cmp -s $(CHECKS_PROJECT)/rtl/fms_apb.sv $(CHECKS_BAD)/rtl_ungated/fms_apb.sv
+	! CHECKS_WORK=$(CHECKS_BAD)/rtl_ungated_run $(CHECKS_PROJECT)/scripts/four_state_reset.sh rtl \
+		$(addprefix $(CHECKS_BAD)/rtl_ungated/,$(notdir $(CHECKS_RTL))) > $(CHECKS_BAD)/four_state_ungated.log
+	grep -m1 "rtl at pclk offset 300 ps PASS" $(CHECKS_BAD)/four_state_ungated.log
+	grep -m1 "rtl at pclk offset 1700 ps FAIL" $(CHECKS_BAD)/four_state_ungated.log
+
 	# Four-state: netlist with the blend valid flop holding its value
 	sed -f $(CHECKS_PROJECT)/tests/cases/four_state_netlist_hold_valid.sed \
 		$(CHECKS_RESULTS)/1_2_yosys.v > $(CHECKS_BAD)/hold_valid.v

@@ -4,7 +4,9 @@ module four_state_reset_tb;
 
     localparam real CLK_HALF = 0.5;
     localparam real PCLK_HALF = 5.0;
-    localparam real PCLK_OFFSET = 0.3;
+    // pclk starts +pclk_offset_ps=N after time zero (default 300 ps), so its first
+    // rising edge comes 5 ns later
+    real pclk_offset = 0.3;
     localparam int RESET_CYCLES = 4;
     localparam int PRESET_CYCLES = 3;
     localparam int SETTLE_CYCLES = 10;
@@ -60,11 +62,17 @@ module four_state_reset_tb;
         .scan_out       (scan_out)
     );
 
-    // Clocks, pclk offset so that no two edges meet
+    // Clocks, pclk offset so that no two edges meet (offsets of a whole or half
+    // nanosecond would put pclk edges on clk edges)
     always #(CLK_HALF) clk = ~clk;
 
+    int pclk_offset_ps;
+
     initial begin
-        #(PCLK_OFFSET);
+        if ($value$plusargs("pclk_offset_ps=%d", pclk_offset_ps))
+            pclk_offset = pclk_offset_ps / 1000.0;
+        $display("pclk offset %0.3f ns, first pclk edge at %0.3f ns", pclk_offset, pclk_offset + PCLK_HALF);
+        #(pclk_offset);
         forever #(PCLK_HALF) pclk = ~pclk;
     end
 
@@ -121,7 +129,8 @@ module four_state_reset_tb;
     end
 
     initial begin
-        #(PCLK_OFFSET + RUN_PCLK_CYCLES * 2 * PCLK_HALF);
+        #(1);
+        #(pclk_offset + RUN_PCLK_CYCLES * 2 * PCLK_HALF - 1);
         $display("checked %0d clk and %0d pclk cycles from %0.1f and %0.1f ns",
                  core_samples, apb_samples, core_start, apb_start);
         $display("end: depth_ready=%b shade_ready=%b blend_valid=%b apb_pready=%b apb_pslverr=%b",

@@ -69,7 +69,7 @@ reason = "the core reset asserts asynchronously and releases through two-flop sy
 scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
-reason = "the APB reset asserts asynchronously and releases through a two-flop synchronizer in pclk, and clears the core-alive synchronizer"
+reason = "the APB reset asserts asynchronously and releases through a two-flop synchronizer in pclk, and clears the core-alive synchronizer; the synchronized APB reset gates config_request and the core-alive flag gates status_acknowledge, so both fall as soon as presetn falls and the core takes no request or acknowledge from the APB side while it is in reset"
 
 [[crossing]]
 scheme = "qualified"

@@ -1276,6 +1276,11 @@ module cottonwood_fms_tb;
                     fail("STATUS.CORE_READY clear with the core running");
                 if (core_down(start_ns) && start_ns - core_reset_fall_ns > SETTLE_NS && read_data[1])
                     fail("STATUS.CORE_READY set in core reset");
+                // The read value loads half a pclk cycle after start_ns, and the readies rise at most two clocks
+                // after the core has loaded its configuration
+                if (read_data[1] && rst_n && core_reset_rise_ns < start_ns
+                    && (core_ready_ns < 0 || core_ready_ns > start_ns + 0.5 * pclk_period_ns + 2 * clk_period_ns))
+                    fail("STATUS.CORE_READY set before the core has loaded its configuration");
                 if (read_data[0] && config_idle_seen && rst_n && core_reset_rise_ns < config_idle_ns)
                     fail("STATUS.CONFIG_BUSY set with no configuration write or reset since it read clear");
                 if (!read_data[0] && !config_idle_seen) begin
@@ -2605,6 +2610,30 @@ module cottonwood_fms_tb;
                 push_pass(12'h800 + 12'(offset), 2);
                 wait_quiet();
             end
+
+        // Both resets at their minimum, falling together soon after a pclk edge while a configuration transfer is in
+        // flight, so that the core leaves its reset before the APB side has cleared its request. The first pass goes in
+        // as soon as the readies rise, and its fresh rows must show the reset value 0.
+        for (int offset = 0; offset < 8; offset++) begin
+            apb_write(CLEAR_VALUE, 32'hB000_0000 + 32'(offset));
+            @(posedge pclk);
+            #(0.23 + 0.4 * offset);
+            fork
+                begin
+                    rst_n = 1'b0;
+                    #(4 * clk_period_ns);
+                    rst_n = 1'b1;
+                end
+                begin
+                    presetn = 1'b0;
+                    #(3 * pclk_period_ns);
+                    presetn = 1'b1;
+                end
+            join
+            wait_core_ready();
+            push_pass(12'h880 + 12'(offset), 2);
+            wait_quiet();
+        end
 
         // Status transfers: a done error and slot changes cut by either reset
         auto_done = 0;
