@@ -56,8 +56,9 @@ reason = "every APB access is answered from registers loaded in its setup phase,
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.config_request", "u_apb.status_acknowledge", "u_config.config_acknowledge", "u_config.config_needed", "u_config.status_request"]
-reason = "four-phase handshakes between pclk and clk, each signal through a two-flop synchronizer"
+from = ["u_apb.request_q", "u_apb.status_acknowledge_q", "u_config.config_acknowledge", "u_config.config_needed", "u_config.status_request"]
+gated_by = ["u_apb_reset.second_q", "u_core_alive.second_q"]
+reason = "four-phase handshakes between pclk and clk, each signal through a two-flop synchronizer; the APB side's request and acknowledge are gated by the synchronized APB reset and the core-alive flag (see the presetn entry)"
 
 [[crossing]]
 scheme = "reset"
@@ -67,9 +68,9 @@ reason = "the core reset asserts asynchronously and releases through two-flop sy
 
 [[crossing]]
 scheme = "reset"
-from = ["presetn"]
+from = ["presetn", "u_apb_reset.second_q", "u_core_alive.second_q"]
 modes = ["func"]
-reason = "the APB reset asserts asynchronously and releases through a two-flop synchronizer in pclk, and clears the core-alive synchronizer; the synchronized APB reset gates config_request and the core-alive flag gates status_acknowledge, so both fall as soon as presetn falls and the core takes no request or acknowledge from the APB side while it is in reset"
+reason = "the APB reset asserts asynchronously and releases through a two-flop synchronizer in pclk, and clears the core-alive synchronizer; the synchronized APB reset (u_apb_reset.second_q) gates config_request and the core-alive flag (u_core_alive.second_q) gates status_acknowledge, so both fall as soon as presetn falls and the core takes no request or acknowledge from the APB side while it is in reset; in clk they reach only the first stages of the core's request and acknowledge synchronizers"
 
 [[crossing]]
 scheme = "qualified"
