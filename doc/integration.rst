@@ -50,8 +50,8 @@ low. Bring-up is:
    least 3 pclk cycles, with both clocks running.
 2. Release both. The APB side then sends the configuration to the core, and
    ``depth_ready`` and ``shade_ready`` stay low until the core has it, which
-   takes about six pclk cycles after the later of the two resets ends.
-   STATUS.CORE_READY reads 1 from then on.
+   takes at most 4 pclk cycles and 2 clk cycles after the later of the two
+   resets ends. STATUS.CORE_READY reads 1 at most 8 pclk cycles after it.
 3. If tiles must clear to a value other than 0, write CLEAR_VALUE and wait
    for STATUS.CONFIG_BUSY to read 0 before the first pass is sent. Tiles
    allocated after that use the new value for every row, and tiles already
@@ -69,12 +69,16 @@ so software need not rewrite it.
 An APB reset alone returns CLEAR_VALUE to 0 and sends that value to the core
 in mid-traffic, so software must write CLEAR_VALUE again before it relies on
 a different clear color. Reads of ERROR and OCCUPANCY while the core is in
-reset complete with ``apb_pslverr``.
+reset, and up to two pclk edges after it, complete with ``apb_pslverr``
+(interface specification, "Where requests meet").
 
 Clocks and port timing
 ----------------------
 
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to it. The
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to it.
+``pclk`` may stop between APB accesses while no reset is low. The core then
+keeps running, but it reloads its configuration after a core reset, and the
+status registers follow the core, only while ``pclk`` runs. The
 specification's budgets at the block's edge are:
 
 .. list-table::

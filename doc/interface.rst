@@ -153,8 +153,9 @@ merged.
 
 The shader sends shaded groups. The n-th shaded group since reset is joined
 with the n-th depth group since reset, so it belongs to that group's tile and
-row. The shader may run behind the depth unit by up to 16 passes, and may not
-run ahead of it, since a shaded group waits for its depth group.
+row. The shader may run behind the depth unit by up to 16 passes. It may also
+send groups before their depth groups: the shade input buffer holds two, and
+``shade_ready`` is low while it is full.
 
 For every joined group the block sends one merged group to the blend unit, in
 the order in which the depth groups arrived.
@@ -273,7 +274,10 @@ Where requests meet
    * - CLEAR_VALUE written during traffic
      - a tile allocated in or after the cycle in which the core copy changes
        uses the new value for all its fresh rows, earlier tiles keep theirs
-   * - an APB access to ERROR or OCCUPANCY while the core is in reset
+   * - an APB access to ERROR or OCCUPANCY whose setup phase ends while
+       ``rst_n`` is low, or at one of the first two ``pclk`` edges after
+       ``rst_n`` rises, also after a reset that falls and rises between two
+       ``pclk`` edges
      - completes with ``apb_pslverr`` high, a write is dropped
    * - an APB access to an address with no register
      - completes with ``apb_pslverr`` high
@@ -304,8 +308,9 @@ Registers
 
 APB3, 32-bit, at ``pclk``. ``apb_pready`` and ``apb_prdata`` are driven from
 registers that load at the end of the setup phase, so an access completes in
-its first access cycle. Writes to read-only registers are ignored without an
-error.
+its first access cycle, except after the APB reset (see Resets). Writes to
+read-only registers are ignored without an error. Bits that the table does
+not list read as 0, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -339,8 +344,9 @@ error.
      - bits 4..0: number of slots held
 
 STATUS is the APB side's own and never errors. ERROR and OCCUPANCY are the
-core's status, copied to the APB side within about 10 pclk cycles of a
-change. Writing 1 to DONE_ERROR clears it in the core through the next
+core's status, copied to the APB side at most 10 pclk cycles after a
+change. After ``presetn`` they may read 0 or a value from before the reset
+until 12 pclk cycles after it ends. Writing 1 to DONE_ERROR clears it in the core through the next
 configuration transfer.
 
 Configuration and status crossing
@@ -351,7 +357,9 @@ and sends the whole of it to the core by a request/acknowledge handshake with
 held data. A transfer starts when the configuration has been written, when
 the core asks for it, and after the APB reset. Software that needs a new
 CLEAR_VALUE to apply to the next tile writes it and waits for
-STATUS.CONFIG_BUSY to read 0.
+STATUS.CONFIG_BUSY to read 0. CONFIG_BUSY reads 0 at most 12 pclk cycles
+after the setup phase of a write, and at most 16 pclk cycles after the later
+of the two resets ends, counted from the last of these.
 
 The core raises a configuration-needed level from its reset until its copy
 is loaded, and the APB side resends while it sees that level. So a core reset
@@ -388,8 +396,10 @@ through a synchronizer in their own clock domain.
 From the moment ``rst_n`` falls, ``depth_ready``, ``shade_ready`` and
 ``blend_valid`` are low, and they stay low until the core is out of reset and
 has loaded its configuration. Dones sampled during the core reset are
-ignored. From the moment ``presetn`` falls, ``apb_pready`` is low, and an
-access in progress completes after the reset ends.
+ignored. From the moment ``presetn`` falls, ``apb_pready`` is low, and it
+stays low until the third ``pclk`` edge after ``presetn`` rises. An access
+that starts before that edge, or is in progress across the reset, completes
+with wait states after it, and a write takes effect then.
 
 A core reset drops every pass in flight, and the block takes the next depth
 and shaded groups as row 0 of a new pass. The neighbours must restart their
