@@ -231,7 +231,14 @@ Configuration crosses from ``pclk`` to ``clk`` by a request/acknowledge
 handshake with held data, and core status crosses back the same way. Each
 handshake signal passes a two-flop synchronizer, and the held data is sampled
 only after the synchronized request, so it is stable for at least two
-destination cycles before use.
+destination cycles before use. The APB side's request and acknowledge are
+gated by its synchronized reset and by the core-alive flag, whose flops
+clear asynchronously, so both fall as soon as ``presetn`` falls: the core,
+whose reset can end about 6.5 ns after it falls, never takes a request or an
+acknowledge from an APB side in reset, where a synchronous clear would wait
+for the next ``pclk`` edge. The APB side's copy of the configuration-needed
+level has no reset, since ``pclk`` runs during the APB reset, so
+STATUS.CORE_READY never reads a cleared copy.
 
 Floorplan
 ---------

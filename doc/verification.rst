@@ -131,7 +131,8 @@ Checks
      - every access
    * - ``apb_prdata``
      - CLEAR_VALUE as last written; STATUS reserved bits 0, CORE_READY set
-       while the core runs and clear in a long core reset, CONFIG_BUSY set
+       while the core runs, clear in a long core reset and not set before
+       the readies have risen after the last core reset, CONFIG_BUSY set
        in the access right after a CLEAR_VALUE write and clear once it has
        read clear with no CLEAR_VALUE or ERROR write and no reset since;
        ERROR and OCCUPANCY equal to the model once 250 ns have passed since
@@ -154,8 +155,9 @@ Checks
        of that row (interface specification, "Tile slots")
      - ``hazards`` run, each slot
 
-The status registers follow the core within about 10 pclk cycles, so a read
-within 250 ns of a change accepts any value the model held in that time.
+The status registers follow the core at most 10 pclk cycles after a
+change, so a read within 250 ns of a change accepts any value the model
+held in that time.
 After a presetn alone, the APB copies of ERROR and OCCUPANCY may hold their
 reset values until the core reports a change, and the bench accepts that.
 
@@ -174,7 +176,7 @@ Runs
        four passes later), every neighbour always ready, random colors and
        coverage; throughput figure and the activity for power
      - 3.5 us
-     - 0.05 s
+     - 0.09 s
    * - ``+test=latency``
      - the 512 vectors of the case file, two fresh tiles (clear value 0 and
        0x3F800000) and six tiles whose stored states are built by four
@@ -190,7 +192,7 @@ Runs
        16 passes queued, which must all be taken, and no more than four
        groups beyond them
      - 7 us
-     - 0.13 s
+     - 0.08 s
    * - ``+test=hazards``
      - two passes of one tile with the shader lag swept from 0 to 40 cycles
        (R2), each in another slot; random lag and gaps on two tiles; a
@@ -199,7 +201,7 @@ Runs
        slot, each slot first with two passes back to back; random shader
        pauses of up to 20 cycles; 12 back-to-back passes of one tile
      - 27 us
-     - 0.47 s
+     - 0.54 s
    * - ``+test=scoreboard``
      - a done while the next pass waits for shade data, then a new tile
        (R3); a tile's last done from four cycles before to four cycles
@@ -209,7 +211,7 @@ Runs
        31 passes pending in each of the 16 slots in turn; done errors and
        their clearing; random traffic with late dones
      - 18 us
-     - 0.29 s
+     - 0.35 s
    * - ``+test=hazard_check``
      - 16 tiles fill the slots and slot 5 is freed, then 48 passes at full
        rate: even passes hit the least-hit slot, with a done for their own
@@ -233,19 +235,22 @@ Runs
        registers, back-to-back accesses; presetn in the middle of an
        access; an access in the first cycle after each reset
      - 3 us
-     - 0.04 s
+     - 0.06 s
    * - ``+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+5``
      - from a random start state: a CLEAR_VALUE write, then rst_n, presetn
        or both at minimum length (4 clk, 3 pclk), started every 2, 3 or 4
-       clock cycles over the 60 cycles of the transfer; then resets in every
-       third cycle of a status transfer (a done error and a release)
-     - 29 us
-     - 0.30 s
+       clock cycles over the 60 cycles of the transfer; then both resets at
+       minimum length falling together 0.23 to 3 ns after a ``pclk`` edge
+       while a transfer is in flight, with a pass as soon as the readies
+       rise whose fresh rows must clear to 0; then resets in every third
+       cycle of a status transfer (a done error and a release)
+     - 30 us
+     - 0.37 s
    * - ``+test=random +seed=1``
      - 240 passes on 24 tiles, random gaps, blend drops, done delays and
        background APB traffic
      - 4 us
-     - 0.07 s
+     - 0.08 s
    * - ``+test=random +seed=2``
      - as seed 1 with heavier gaps and a receiver that waits for valid
      - 4 us
@@ -253,7 +258,7 @@ Runs
    * - ``+test=random +seed=3``
      - as seed 1 on four tiles, with a random shader lag
      - 4 us
-     - 0.06 s
+     - 0.09 s
 
 A directed case that needs a given slot first fills all 16 slots with
 filler tiles whose dones are held back, then sends the done of the filler
@@ -269,9 +274,10 @@ Every run has a watchdog at 2 ms of simulated time, fails when a merged
 group is outstanding for 4,000 cycles while the blend unit is ready, and
 fails when a wait for the block to drain exceeds its limit. Resets start
 before the first clock edge, so no check runs on the random start state.
-The times are processor seconds for the RTL as ``signoff`` reports them,
-about 1.7 s for all runs together. On the synthesized and the final
-netlist every run also passes, from three random starts and from all ones
+The times are the wall times that Verilator prints for each RTL run under
+``signoff``, about 1.8 s for all runs together (a run on commit 46c3322,
+beside a layout run). On the synthesized and the final netlist every run
+also passes, from three random starts and from all ones
 (the ``gatesim`` check, about 2 minutes on 6 threads).
 
 Figures
@@ -467,8 +473,9 @@ The bench was run against variants of the block with one fault each, from
 ``signoff run signoff/cottonwood_fms.toml --only lock,design,bench,mutants
 -j 6`` with four draws of mutants. A mutant counts as caught when a run
 fails or hangs. The first columns are the bench before the ``hazard_check``
-run and the back-to-back passes in every slot were added, the last two are
-the bench as it stands.
+run and the back-to-back passes in every slot were added; the last two are the locked bench as it stands, on the RTL with the
+reset fix (commit 46c3322), where the ``reset_sweep`` run's CORE_READY check
+catches one more mutant of the third draw and the fix removed another.
 
 .. list-table::
    :header-rows: 1
@@ -496,8 +503,8 @@ the bench as it stands.
    * - ``--seed 3``
      - 27
      - 19
-     - 27
-     - 19
+     - 28
+     - 20
    * - ``--seed 4``
      - 30
      - 19
@@ -544,10 +551,13 @@ RTL removed where they would have fired first:
 Survivors
 ~~~~~~~~~
 
-For each remaining survivor we compared every output port in every
-``clk`` cycle, and every macro access, with the unmutated design over all
-runs. What differs is listed below, and none of it is fixed by the
-specification.
+For each survivor of the release 1.1 RTL we compared every output port in
+every ``clk`` cycle, and every macro access, with the unmutated design over
+all runs. What differs is listed below, and none of it is fixed by the
+specification. On the RTL with the reset fix (commit 46c3322) the draws
+leave the same mutants alive but two, which the locked bench's
+``reset_sweep`` run now catches or which the fix removed (see the table
+above); that comparison was not repeated on it.
 
 .. list-table::
    :header-rows: 1
@@ -556,7 +566,7 @@ specification.
      - fault
      - why no run can fail
    * - default
-     - ``fms_apb.sv`` line 172, the load condition of the OCCUPANCY copy
+     - ``fms_apb.sv`` line 176, the load condition of the OCCUPANCY copy
        inverted
      - The copy then takes the core's held status in almost every
        ``pclk`` cycle instead of once per handshake, so a new count shows
@@ -605,25 +615,10 @@ specification.
      - A slot's fresh bits are all set when it is allocated, and a core
        reset frees every slot, so their reset value is never read.
    * - ``--seed 3``
-     - ``fms_apb.sv`` line 172, the ERROR copy loads in every cycle of a
+     - ``fms_apb.sv`` line 176, the ERROR copy loads in every cycle of a
        status request
      - The core holds the status data while it requests, so the extra
        loads repeat the same value.
-   * - ``--seed 3``
-     - ``fms_sync.sv`` line 15, the first flop of the configuration-needed
-       synchronizer not reset
-     - The flop samples the core's level through the APB reset, so the
-       level only arrives one ``pclk`` cycle sooner after it. The APB side
-       resends the configuration after its reset in any case.
-   * - ``--seed 3``
-     - ``fms_reset_sync.sv`` line 23, the scan bypass of the reset that
-       clears the status request synchronizer selected in operation
-     - The status crossing runs with other timing. OCCUPANCY shows new
-       counts at other moments, still within 10 ``pclk`` cycles, and after
-       a 4-cycle core reset STATUS.CORE_READY stays set for one more read
-       before it shows the reset. The specification does not say how soon
-       STATUS follows a core reset, and the bench judges CORE_READY only in
-       a core reset longer than 250 ns.
 
 Open points
 -----------
