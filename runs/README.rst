@@ -322,6 +322,15 @@ figure through them is an estimate.
      - 0
      - 0 router markers; deck clean
      - 10,178 um2 of cells, 59.2%
+   * - release_1_2
+     - make signoff on commit 10ec962 (the RTL with the reset fix) from a
+       clean checkout, 14 threads: SIGNOFF PASS
+     - +19.4 ps (sign-off)
+     - 0
+     - +9.0 ps (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 10,157 um2 of cells, 59.1%
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -348,5 +357,7 @@ put in placement order, which took the global route's overflow to 0 and
 let every check of sign-off pass after the repair stage.
 ``release_1_0.rst`` records release 1.0's run. ``cts_3.rst`` counts the hold
 cells by path and records the tree-stage trials that followed, and
-``release_1_1.rst`` the two runs of release 1.1 and their twin.
-``routed.png`` is release 1.1's final database, drawn by the same target.
+``release_1_1.rst`` the two runs of release 1.1 and their twin, and
+``release_1_2.rst`` the run of release 1.2, the new layout after the reset
+fix. ``routed.png`` is release 1.2's final database, drawn by the same
+target.

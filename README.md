@@ -9,22 +9,28 @@ rewrites the fragment mask, at one pixel per lane per cycle on eight lanes.
 It is one flat block in ASAP7 at 1.0 GHz, implemented with
 OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed block of release 1.1, 324 x 83 um: macros in dark red with their pin edge in yellow, scan flops in blue, logic in grey, buffers in green](runs/routed.png)
+![Routed block of release 1.2, 324 x 83 um: macros in dark red with their pin edge in yellow, scan flops in blue, logic in grey, buffers in green](runs/routed.png)
 
-Release 1.1 is commit 368dc27. `make signoff FLOW_THREADS=14` from a clean
-checkout of it ended **SIGNOFF PASS** (29 checks passed, 5 not applicable), with the project's
-own checks and the hand-off views passing and `signoff/pending` empty. The
-run took 2 h 4 min from synthesis to the verdict (runs/release_1_1.rst). The
-figures below are that run's unless a row names another commit. Against
-release 1.0 it builds the clock tree from smaller buffers and repairs hold
-with the kit's delay cells, which takes the hold cells from 11,858 to
-4,978 and the workload power from 206.3 to 201.1 mW.
+Release 1.2 is commit 10ec962. `make signoff FLOW_THREADS=14` from a clean
+checkout of it ended **SIGNOFF PASS** (29 checks passed, 5 not applicable),
+with the project's own checks and the hand-off views passing and no row in
+`tb/pending`. The run took 2 h 13 min from synthesis to the verdict
+(runs/release_1_2.rst). The figures below are that run's unless a row names
+another commit. Release 1.2 is a new layout run of the RTL with the reset
+fix: the APB side's configuration request and status acknowledge fall as
+soon as `presetn` falls, so the core takes no request from an APB side in
+reset, and STATUS.CORE_READY no longer reads 1 before the core has its
+configuration. No ECO was used, so no ECO script or patch belongs to it.
 
-Release 1.0 is commit 9ff29a3 (runs/release_1_0.rst). It is rebuilt from a
-clean checkout of that commit with the same command, `git checkout 9ff29a3`
-and `make signoff FLOW_THREADS=14`.
+Release 1.1 is commit 368dc27 (runs/release_1_1.rst) and release 1.0 is
+commit 9ff29a3 (runs/release_1_0.rst), both with the RTL before the reset
+fix. Each is rebuilt from a clean checkout of its commit with the same
+command, for example `git checkout 368dc27` and
+`make signoff FLOW_THREADS=14`.
 
-RTL freeze: the RTL is frozen at commit 4c1e897 with LANES = 8. At freeze
+RTL freeze: the RTL was frozen at commit 4c1e897 with LANES = 8, and has
+changed once since, in the reset fix of commit 46c3322 (the APB side of the
+configuration crossing: two gates, and one synchronizer without reset). At freeze
 the outline is a die of 323.838 x 82.620 um (26,755.5 um2) and a core of
 321.678 x 80.460 um (25,882.2 um2), which the synthesized cells with scan
 flops and the macros fill to 52%. The final database of route_3 holds
@@ -37,27 +43,27 @@ flops and the macros fill to 52%. The final database of route_3 holds
 | throughput, workload with non-conflicting tiles | at least 1 pixel per lane per cycle | 1.000 | bench `workload` (signoff goal) |
 | lane-to-bank-to-lane read | at most 7 cycles, equal at every bank | 6 at all 32 lane and bank pairs (spread 0), measured over the whole loop on the RTL and from the bank side on the netlists; a copy with one more return stage measures 7 and fails | bench `latency` (signoff goal) and `make read-loop`, `make read-loop-bad`, commit c5dce30 |
 | tile hazard check against 16 tiles | one cycle | one cycle: no cycle lost over 48 full-rate passes, 24 hits covering all 16 slots with a same-cycle done and 24 new tiles with a same-cycle release | bench `hazard_check` (figure `hazard_check_cycles` = 1) |
-| cells | about 50,000 (ceiling 100,000) | 53,305 synthesized at LANES = 8 (50,056 logic cells); 64,040 on the final database (release 1.0: 70,929) | signoff `size`, `make figures` |
-| utilization | 52% at the start | 52.0% at the floorplan, 59.2% final | `make figures` |
-| SLVT share | at most 25% of cells | 1.32% (845 of 64,040) | `make figures` |
-| clock skew and insertion at the registers and SRAM clock pins | | registers 318.2 to 410.1 ps (91.9) at SS, 156.9 to 212.0 ps (55.1) at FF (release 1.0: 109.9 and 56.6 ps of spread); SRAMs 306.7 to 350.6 ps at SS; port skew 34.2 ps at SS (limit 50); clock slew 37.7 ps at TT (limit 60). The register spread at SS is above the 60 ps that the block's size should allow (see below) | `make figures`, signoff `clocks` |
-| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +32.2 ps | signoff `slack` |
-| hold at FF, 8 ps uncertainty | slack at least 0 | +10.8 ps (func and shift) | signoff `slack` |
-| slew and capacitance | 320 ps, the Liberty limits | 0 pins over (worst slew 254 ps at SS) | signoff `electrical` |
-| global route | no overflow | 0 (route_7: 47, route_3: 342, at bank 2's low macro) | runs/release_1_1.rst, runs/route_8.rst |
+| cells | about 50,000 (ceiling 100,000) | 53,123 synthesized at LANES = 8 (49,913 logic cells); 64,061 on the final database (release 1.1: 64,040; release 1.0: 70,929) | signoff `size`, `make figures` |
+| utilization | 52% at the start | 52.1% at the floorplan (cells with scan flops and macros over the core), 59.1% final | `make figures` |
+| SLVT share | at most 25% of cells | 1.03% (659 of 64,061) | `make figures` |
+| clock skew and insertion at the registers and SRAM clock pins | | registers 316.0 to 421.7 ps (105.7) at SS, 160.1 to 216.1 ps (55.9) at FF (release 1.1: 91.9 and 55.1 ps of spread; release 1.0: 109.9 and 56.6); SRAMs 311.9 to 364.3 ps at SS; port skew 33.7 ps at SS (limit 50); clock slew 46.9 ps at TT (limit 60). The register spread at SS is above the 60 ps that the block's size should allow (see below) | `make figures`, signoff `clocks` |
+| setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | slack at least 0 | +19.4 ps, at the `shade_color` port input (release 1.1: +32.2 ps) | signoff `slack` |
+| hold at FF, 8 ps uncertainty | slack at least 0 | +9.0 ps (func and shift; release 1.1: +10.8 ps) | signoff `slack` |
+| slew and capacitance | 320 ps, the Liberty limits | 0 pins over (worst slew 259 ps at SS) | signoff `electrical` |
+| global route | no overflow | 0 (route_7: 47, route_3: 342, at bank 2's low macro) | runs/release_1_2.rst, runs/route_8.rst |
 | detailed route | no violation | 0 after the flow's route and after the repair stage's route | signoff `routing` |
-| static IR drop | 3% per rail, 2.5 mW per macro | VDD 2.31%, VSS 2.37% | signoff `ir` |
+| static IR drop | 3% per rail, 2.5 mW per macro | VDD 2.31%, VSS 2.36% | signoff `ir` |
 | DRC and LVS | clean | clean; the DRC deck ran on the 60 of the die's 297 windows of 10 um that the command samples, and the other windows were not run | signoff `drc`, `lvs` |
 | equivalence | proved | pass on the synthesized and final netlists | signoff `equiv` |
 | gate-level bench | passes on both netlists | pass | signoff `gatesim` |
 | structure and crossings | clean or listed | pass | signoff `structure`, `crossings` |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), control 95% (19 of 20) | signoff `mutants` (survivors in the verification plan) |
 | coverage | 90% of lines and branches | lines 100%, branches 99.5% | signoff `coverage` |
-| hold cells | | 3,417 at the tree stage and 1,561 in the repair stage, 4,978 in all (release 1.0: 7,806 and 4,052) | `make flow-hold-census`, runs/release_1_1.rst |
-| workload power | | 201.1 mW: clock network 24.4, registers 21.1, combinational 11.3, macros 144.2 (release 1.0: 206.3 mW, clock 28.0, combinational 12.9) | signoff `power` |
-| four-state reset (own check) | no control output unknown after reset | pass on the RTL and the final netlist | `make four-state` |
+| hold cells | | 3,775 at the tree stage and 1,218 in the repair stage, 4,993 in all (release 1.1: 3,417 and 1,561; release 1.0: 7,806 and 4,052) | `make flow-hold-census`, runs/release_1_2.rst |
+| workload power | | 200.6 mW: clock network 23.8, registers 21.1, combinational 11.4, macros 144.2 (release 1.1: 201.1 mW; release 1.0: 206.3 mW) | signoff `power` |
+| four-state reset (own check) | no control output unknown after both resets at their minimum, at four pclk offsets (first pclk edge at 5.3, 6.7, 9.3 and 12.9 ns, before and after the core's request synchronizer first samples) | pass at all four offsets on the RTL as Yosys elaborates it and on the final netlist; the RTL of release 1.1 and its synthesized netlist fail at the three late offsets (depth_ready unknown from 14 ns) | `make four-state`; `make checks-bad` keeps the unfixed request |
 | scan chains (own check) | every chain shifts a pattern through | pass on the final database (8 chains, up to 1,979 flops) | `make scan-flush` |
-| floorplan and scan targets (own check) | as the plan | pass on the placed database, chains' mean step 1.80 to 2.32 um | `make check-floorplan`, CI |
+| floorplan and scan targets (own check) | as the plan | pass on the placed database, chains' mean step 1.65 to 1.92 um | `make check-floorplan`, CI |
 
 SRAM timing and IR figures rest on the macros' abstract models (a typical
 Liberty view and the LEF), so they are estimates. The design is flat, so
@@ -70,15 +76,16 @@ reference model, the bench with both required figures, mutants and
 coverage, constraints for both modes, synthesis, scan insertion and
 stitching, the macro-row floorplan, pins, macros and power grid,
 placement, the clock tree, routing, the repair stage on extracted
-parasitics, the hand-off views, the integration notes, release 1.0 and
-release 1.1. Two runs of one commit from an empty build at 14 threads
+parasitics, the hand-off views, the integration notes, releases 1.0, 1.1
+and 1.2, and the reset fix of the configuration crossing. Two runs of one commit from an empty build at 14 threads
 gave the same database at every stage (runs/release_1_1.rst), so a figure
 here can be rebuilt from its commit at that thread count.
 
 Open:
 
-- The register clock arrivals at SS spread over 91.9 ps (318.2 to 410.1 ps), above the
-  60 ps that the block's size should allow. The spread lies between the
+- The register clock arrivals at SS spread over 105.7 ps (316.0 to 421.7 ps;
+  release 1.1: 91.9 ps), above the 60 ps that the block's size should
+  allow. The spread lies between the
   branches of different clock gates. Delay chains that brought every
   gate's registers to the latest gate cut it at the tree stage but added
   hold cells, through the longer clock path that launch and capture do
@@ -95,12 +102,12 @@ Open:
 | folder | content |
 |---|---|
 | rtl/ | SystemVerilog, one module per file, top `cottonwood_fms` |
-| tb/, sim/ | the testbench and the macro simulation models |
+| tb/, sim/ | the testbench and its pending list (the specification's locked copies), and the macro simulation models |
 | model/ | Python reference model, case generator, Murphi models of the tile scoreboard |
 | tests/cases/ | inputs that the project writes itself |
 | flow/ | ORFS configuration, constraints by mode, hooks and odb scripts, hand-off views |
 | scripts/ | the project's own checks |
-| signoff/ | sign-off configuration, the specification's limits and the pending list |
+| signoff/ | sign-off configuration and the specification's limits |
 | doc/ | plan, interface, integration notes, verification plan, review record, protocol models |
 | runs/ | run records and the layout pictures |
 
@@ -132,8 +139,8 @@ stage, runs the project's own checks on the result (`make own-checks`:
 four-state reset, scan flush, figures, and each of them on its bad input),
 builds the hand-off views with their check (`make views`) and then runs
 every check of `signoff run signoff/cottonwood_fms.toml`. Misses stand in
-`signoff/pending`. On 14 threads (`make signoff FLOW_THREADS=14`) it takes
-2 h 4 min: synthesis to global route 23 min, the flow's detailed route 28 min, the repair stage 41 min, the finish stage 2 min, and the own checks, views and sign-off 30 min (runs/release_1_1.rst). The default is 8 threads. Two runs at one
+`tb/pending`, the specification's locked list, which signoff reads. On 14 threads (`make signoff FLOW_THREADS=14`) it takes
+2 h 13 min: synthesis to global route 23 min, the flow's detailed route 32 min, the repair stage 45 min (its route stopped once on a pin without access and routed clean at the second attempt), the finish stage 4 min, and the own checks, views and sign-off 29 min (runs/release_1_2.rst). The default is 8 threads. Two runs at one
 thread count give the same database at every stage, and the tree stage and
 global route also came out the same at 4 and 10 threads.
 `make views` writes the hand-off views (GDS, LEF, Liberty for the slow and
