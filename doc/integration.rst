@@ -68,9 +68,9 @@ so software need not rewrite it.
 
 An APB reset alone returns CLEAR_VALUE to 0 and sends that value to the core
 in mid-traffic, so software must write CLEAR_VALUE again before it relies on
-a different clear color. Reads of ERROR and OCCUPANCY while the core is in
-reset, and up to two pclk edges after it, complete with ``apb_pslverr``
-(interface specification, "Where requests meet").
+a different clear color. Which accesses to ERROR and OCCUPANCY around a
+core reset complete with ``apb_pslverr`` is given in the interface
+specification, "Where requests meet".
 
 Clocks and port timing
 ----------------------

@@ -276,8 +276,9 @@ Where requests meet
        uses the new value for all its fresh rows, earlier tiles keep theirs
    * - an APB access to ERROR or OCCUPANCY whose setup phase ends while
        ``rst_n`` is low, or at one of the first two ``pclk`` edges after
-       ``rst_n`` rises, also after a reset that falls and rises between two
-       ``pclk`` edges
+       ``rst_n`` rises (for an access that the APB reset holds, at the third
+       ``pclk`` edge after ``presetn`` rises), also after a reset that falls
+       and rises between two ``pclk`` edges
      - completes with ``apb_pslverr`` high, a write is dropped
    * - an APB access to an address with no register
      - completes with ``apb_pslverr`` high
