@@ -36,6 +36,17 @@ global_route -start_incremental
 # hold is repaired against the new arrivals
 utl::info FLW 187 "[eco_balance_gate_copies] delay cells at early clock gate copies"
 
+# The clk registers' clock arrivals at SS into a window of 330 to 400 ps,
+# also before hold is repaired. Release 1.2's registers spread from 316.0
+# to 421.7 ps at SS, a few groups at either end: the latest behind a
+# buffer that the tree builder or the leaf split (clock_balance.tcl) had
+# put ahead of their clock gate, the earliest on the tree's short branches
+# (runs/release_1_3.rst). The window is 70 ps wide, which leaves room for
+# the second route and extraction below the 91.9 ps that the figures check
+# holds the spread to (scripts/checks.mk).
+lassign [eco_register_window 330.0 400.0] moved added
+utl::info FLW 229 "register window: $moved clock inputs moved up the tree, $added delay cells"
+
 # Slew and capacitance, setup, then hold. New cells
 # take placement parasitics until the next extraction. grt_pre.tcl limits
 # repair_timing_helper to setup; hold goes through the stock helper.
