@@ -10,10 +10,16 @@ CHECKS_BAD := $(CHECKS_WORK)/bad
 # The latest placed or later database, unless one is given
 CHECKS_DB ?= $(firstword $(wildcard $(addprefix $(CHECKS_RESULTS)/,6_final.odb 4_cts.odb 3_place.odb)))
 
+# The clk registers' clock arrival spread at SS, in ps, that the figures
+# check holds the final database to: release 1.1's figure, which stays
+# stated in the README while the 60 ps target is missed
+FIGURES_REGISTER_SPREAD_PS ?= 91.9
+
 # The figures run through the flow's Makefile, which gives the Liberty lists
 CHECKS_ORFS = $(MAKE) --no-print-directory -f $(CHECKS_FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CHECKS_PROJECT)/flow/config.mk WORK_HOME=$(CHECKS_WORK)/orfs \
 	FILE_LIST=$(CHECKS_PROJECT)/rtl/files.f NUM_CORES=2 \
+	FIGURES_REGISTER_SPREAD_PS=$(FIGURES_REGISTER_SPREAD_PS) \
 	RUN_SCRIPT=$(CHECKS_PROJECT)/scripts/implementation_figures.tcl
 
 .PHONY: four-state scan-flush figures checks-bad read-loop read-loop-bad
@@ -69,12 +75,18 @@ checks-bad:
 		$(dir $(CHECKS_DB))scan_chains.txt > $(CHECKS_BAD)/scan_enable_low.log
 	grep -m1 "FAIL: chain 5 bit" $(CHECKS_BAD)/scan_enable_low.log
 
-	# Figures: a third of the cells SLVT
+	# Figures: a third of the cells SLVT, one register file's write clock
+	# off, one register's clock behind ten more buffers
 	FIGURES_DB=$(CHECKS_DB) BAD_DB=$(CHECKS_BAD)/figures_bad.odb \
 		openroad -no_init -no_splash -threads 2 -exit $(CHECKS_PROJECT)/tests/cases/figures_bad.tcl
 	! $(CHECKS_ORFS) FIGURES_DB=$(CHECKS_BAD)/figures_bad.odb RUN_LOG_NAME_STEM=figures_bad run \
 		> $(CHECKS_BAD)/figures_bad.log 2>&1
 	grep -m1 "FAIL: SLVT share" $(CHECKS_BAD)/figures_bad.log
+	if grep -q "clock figures not computed" $(CHECKS_BAD)/figures_bad.log; then \
+		echo "figures_bad: no clock tree, the clock checks are not judged"; \
+	else \
+		grep -m1 "FAIL: clk register clock arrival at SS spreads over" $(CHECKS_BAD)/figures_bad.log; \
+	fi
 
 	@echo "checks-bad: every check failed on its bad input"
 

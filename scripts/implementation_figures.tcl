@@ -17,7 +17,7 @@ proc finish {{note ""}} {
     exit 0
 }
 
-foreach name {FIGURES_DB SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR PROJECT_DIR} {
+foreach name {FIGURES_DB FIGURES_REGISTER_SPREAD_PS SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR PROJECT_DIR} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
         finish
@@ -182,6 +182,13 @@ dict for {key pins} $sinks {
         set high [lindex $values end]
         puts [format "%-6s %-10s %6d %-6s %8.1f %8.1f %8.1f" $clock $group [llength $pins] $corner \
             $low $high [expr {$high - $low}]]
+        # The clk registers' spread at SS may not exceed the figure stated
+        # for it (scripts/checks.mk)
+        if {$key eq "clk registers" && $corner eq "slow"
+            && $high - $low > $::env(FIGURES_REGISTER_SPREAD_PS)} {
+            fail [format "clk register clock arrival at SS spreads over %.1f ps (%.1f to %.1f), above %s ps" \
+                [expr {$high - $low}] $low $high $::env(FIGURES_REGISTER_SPREAD_PS)]
+        }
     }
 }
 finish
