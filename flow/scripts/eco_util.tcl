@@ -224,9 +224,12 @@ proc eco_register_range {groups} {
 # floor gets BUFx2 cells ahead of its clock input, one for each 10 ps
 # short, as far as its latest register stays below the ceiling at 12 ps a
 # cell. A BUFx2 at a gate's output added 6 to 12 ps once routed in release
-# 1.2 (eco_balance_gate_copies). The edited nets lose their extracted
-# parasitics, so the arrivals are timed again only after the stage's
-# route and extraction. Returns {moved added}.
+# 1.2 (eco_balance_gate_copies); ahead of a clock input it added about
+# 20 ps in release 1.3. The edited nets lose their extracted parasitics at
+# the moved or new pins, so the arrivals are timed again only after the
+# stage's route and extraction, and the stage's hold repair sees a moved
+# clock input without its new wire: 14 ps early at bank 1's data gate in
+# release 1.3 (runs/release_1_3.rst). Returns {moved added}.
 proc eco_register_window {floor ceiling} {
     set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
     set groups [eco_register_groups]

@@ -47,8 +47,9 @@ utl::info FLW 187 "[eco_balance_gate_copies] delay cells at early clock gate cop
 lassign [eco_register_window 330.0 400.0] moved added
 utl::info FLW 229 "register window: $moved clock inputs moved up the tree, $added delay cells"
 
-# Slew and capacitance, setup, then hold. New cells
-# take placement parasitics until the next extraction. grt_pre.tcl limits
+# Slew and capacitance, setup, then hold. The nets of new cells have no
+# parasitics until the next extraction (EST-0027 in the stage's log: wire
+# load models). grt_pre.tcl limits
 # repair_timing_helper to setup; hold goes through the stock helper.
 # Hold repair may use the kit's hold buffers (HB*), whose delay per cell
 # is larger than a plain buffer's at the fast corner.
@@ -62,6 +63,8 @@ utl::info FLW 229 "register window: $moved clock inputs moved up the tree, $adde
 # clean run read 0.0 ps at u_crossbar.fmask_back_q[38], whose capture
 # clock passes two delay cells that eco_balance_gate_copies had placed,
 # so the gap is 10 ps and the margin 14 ps (runs/release_1_1.rst).
+# Release 1.3 read +2.2 ps, a gap of 11.8 ps, at a register whose clock
+# input eco_register_window had moved (runs/release_1_3.rst).
 set ::env(SETUP_SLACK_MARGIN) 20
 set ::env(HOLD_SLACK_MARGIN) 14
 repair_design_helper
