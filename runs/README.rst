@@ -331,6 +331,15 @@ figure through them is an estimate.
      - 0
      - 0 router markers; deck clean
      - 10,157 um2 of cells, 59.1%
+   * - release_1_3
+     - make signoff on commit 0cdd86b (the register window in the repair
+       stage) from a clean checkout, 14 threads: SIGNOFF PASS
+     - +18.6 ps (sign-off)
+     - 0
+     - +2.2 ps (sign-off)
+     - 0
+     - 0 router markers; deck clean
+     - 10,309 um2 of cells, 59.2%
 
 Areas are the cells, taps and macros on the core of 321.68 x 80.46 um.
 
@@ -359,5 +368,6 @@ let every check of sign-off pass after the repair stage.
 cells by path and records the tree-stage trials that followed, and
 ``release_1_1.rst`` the two runs of release 1.1 and their twin, and
 ``release_1_2.rst`` the run of release 1.2, the new layout after the reset
-fix. ``routed.png`` is release 1.2's final database, drawn by the same
-target.
+fix, and ``release_1_3.rst`` the run of release 1.3, with the register
+window of the repair stage. ``routed.png`` is release 1.3's final
+database, drawn by the same target.
